@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had only
+the requirements and the plan. A second reading of the plan against the
+requirements added cases S1 to S6. Each row gives the failing case, its
+severity, the fix now in the specification and the RTL, and the run or check
+that covers it. Bench runs are named as in the verification notes
+(document "Lemnos-TF verification", section Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Stereo finishes event 0 and starts event 1 in bank 1. Axial then finds
+       bank 1 not empty and stalls, so bank 1 never fills and every stream
+       stops.
+     - high
+     - One end-of-event bit per stream per bank. A stream enters a bank while
+       its own bit there is clear.
+     - bench ``streams_skew``
+   * - R2
+     - With two multipliers per column every cycle reads a constant word, so
+       the offsets need a fifth read per combination or a bubble per road.
+     - high
+     - Each candidate slot holds words 0 and 4 of its sector in flops. A
+       combination reads words 1 to 3, and the fourth cycle serves prefetch
+       and ring writes.
+     - bench ``workload``, figure ``fit_cycles_per_combination``
+   * - R3
+     - A position of 12,000 read as a 14-bit signed number is -4,384, so every
+       hit in superstrips 8 to 15 gives a wrong product.
+     - high
+     - 15-bit signed coordinates (zero-extended), 15 x 12 multipliers, 27-bit
+       products, offsets aligned to the upper accumulator bits.
+     - bench ``regression``, ``errors_caps``; model self-checks
+   * - R4
+     - A one-combination road behind 8 other clusters of its stereo
+       superstrip needs 30 cycles, and a road behind a capped road waits 256.
+     - high
+     - The stereo scan starts from the window's superstrip and stops past the
+       window. The latency is defined for a road entering an idle pipeline.
+     - bench ``latency``
+   * - R5
+     - A road with 12 clusters in one layer and one in every other has 12
+       combinations, but only 8 are fitted.
+     - medium
+     - The 8-candidate limit is specified and flagged in the tracks and the
+       end-of-event record. A store that never truncates below 64
+       combinations would need 64 entries per layer.
+     - bench ``errors_caps``
+   * - R6
+     - A toggle handshake loses a ring write on a core reset, invents one on a
+       ring reset, and a TAP reset can start the self-test.
+     - high
+     - Four-phase level handshakes with request and acknowledge reset to 0
+       and held data without reset.
+     - bench ``reset_core``, ``reset_ring_tap``
+   * - R7
+     - Register-level clock gates without a test enable miss edges in scan
+       shift, so the chains lose their order.
+     - high
+     - Gates map to ``sg13g2_slgcp_1`` with the test enable joined to
+       ``scan_en`` at scan insertion.
+     - scan shift simulation of the final netlist (not yet built)
+   * - R8
+     - Reloading one sector takes about 550 core cycles, so roads fitted
+       meanwhile mix old and new constants with no flag.
+     - medium
+     - Pause at an event boundary, a drained status, and memory writes
+       accepted only while drained. Others are refused and flagged.
+     - bench ``ring``
+   * - R9
+     - Scan ports of the ring and TAP chains are captured by ``ring_clk`` and
+       ``tck`` flops but timed on ``clk``.
+     - medium
+     - Each chain's scan ports are timed on that chain's clock.
+     - sign-off timing in mode ``shift`` (not yet run)
+   * - R10
+     - The candidate store does not fit the crossing, and the macro pin edges
+       need access halos that the first outline left out.
+     - high
+     - The store and enumerator sit in band L at the crossing's mouth.
+       Utilization is counted outside the macros and their halos.
+     - global route of the first placement, congestion map in the run records
+   * - R11
+     - Testing all macros of rows N and M1 at once draws about 40 mW there,
+       seven times the workload's share.
+     - medium
+     - The self-test runs one macro of each row at a time, in four groups.
+     - bench ``mbist``; static IR drop of the self-test run (not yet run)
+   * - R12
+     - With 8-bit start addresses a superstrip holding all 256 clusters of a
+       bank ends at address 0 and reads as empty.
+     - low
+     - A 9-bit cluster count per bank ends the last superstrip.
+     - bench ``errors_caps``
+   * - S1
+     - A limit of 32 stereo reads per layer per road drops space points
+       inside the window without a flag, for example when a full bank puts
+       16 clusters in each superstrip.
+     - high
+     - No read limit. Each stereo layer is scanned once per road over the
+       union of its windows, and each cluster is compared with every axial
+       window. A bank holds at most 256 clusters, which fits the 256 fit
+       cycles of a capped road.
+     - bench ``errors_caps`` (40 clusters ahead of the windows)
+   * - S2
+     - A one-combination road whose window lies behind seven other clusters
+       of its stereo superstrip takes more than 28 cycles. With one
+       multiplier per column the fit adds 4 more.
+     - high
+     - Still open. The scan starts at the superstrip that holds the first
+       window's low end, so each cluster ahead of the window costs a cycle.
+     - bench ``latency_full``, figure ``road_latency_cycles``
+   * - S3
+     - An asynchronous assertion of the core reset moves the address and
+       enable inputs of a selected macro inside its setup and hold window,
+       which can corrupt stored patterns and constants.
+     - high
+     - The core reset is synchronized on both edges, so macro inputs change
+       only just after a clock edge and are timed. The raw reset drops the
+       port handshakes at once.
+     - bench ``reset_core`` (memory contents intact after the reset); static
+       timing of the reset paths
+   * - S4
+     - After a core reset in mid-traffic the cluster streams are one event
+       ahead of the road stream, so roads of event N meet clusters of N+1. An
+       event without roads cannot be ended at all if the last road carries
+       the flag.
+     - high
+     - Every event ends with a marker word on each stream that carries the
+       event number. After a core reset each stream is discarded through its
+       first marker, then whole events until the three agree.
+     - bench ``reset_core``, ``streams_skew``
+   * - S5
+     - After a reset of one domain the core's copies of cut, windows and pause
+       differ from the ring registers, and no write refreshes them.
+     - medium
+     - The ring sends a snapshot of all settings whenever no memory write is
+       pending. After a core reset ``road_ready`` stays low until a snapshot
+       has arrived.
+     - bench ``reset_core``, ``reset_ring_tap``
+   * - S6
+     - Pattern writes sent between pause and drained overwrite the one held
+       write or are dropped, and nothing is flagged.
+     - medium
+     - Every memory write frame that arrives before drained, or while the
+       previous write is pending, is refused and flagged. Software polls the
+       drained bit before loading.
+     - bench ``ring``

@@ -1,0 +1,282 @@
+Lemnos-TF plan
+==============
+
+Lemnos-TF is the processing core of one wedge chip of the silicon vertex
+trigger. It stores two events of axial and stereo clusters, takes the roads
+found by the pattern-recognition chip, forms space points, fits every
+combination of one candidate per layer with a linearized fit, and sends the
+tracks that pass a chi-square cut. It is one flat block in IHP SG13G2 with 13
+SRAM macros and a 115 MHz core clock at the slow corner (1.08 V, 125 C).
+
+The ports, word formats, registers and reset behaviour are given in the
+interface specification (document "Lemnos-TF interface specification"). This
+document gives the structure, the clocking, the pipeline and the floorplan,
+and derives the main sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``bist``
+     - ``shift``
+     - use
+   * - ``clk``
+     - 8.695 ns
+     - 8.695 ns
+     - 40 ns
+     - core
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+     - register ring, asynchronous to ``clk``
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+     - test access port, asynchronous to both
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock in
+every mode, with 5% on-chip variation derates on cells and nets. ``func`` is
+the main mode. ``bist`` runs the memory self-test at the functional clock.
+``shift`` runs every clock at 25 MHz with ``test_mode`` high, and scan chain k
+is timed on its own clock (chains 0 to 5 on ``clk``, 6 on ``ring_clk``, 7 on
+``tck``).
+
+Crossings
+.........
+
+Every transfer between ``clk``, ``ring_clk`` and ``tck`` is a four-phase
+level handshake or a two-stage synchronizer of a level. Request and
+acknowledge reset to 0, the receiver acts on a request that is high while its
+own acknowledge is low, and the held data sits in flops without reset. We
+chose this over a toggle handshake because a reset of one side alone would
+then lose a write or invent one. The crossings are:
+
+- ring to core: one channel carrying either a memory write or a snapshot of
+  all core settings (pause, chi-square cut, window bounds);
+- core to ring: the drained status, through a synchronizer;
+- TAP to core: the self-test start, a handshake;
+- core to TAP: the self-test status, whose done bit is synchronized and whose
+  other bits are stable while done is high.
+
+Each crossing path is bounded to one ``clk`` period with
+``set_max_delay -ignore_clock_latency`` and has its hold check removed.
+
+Resets
+......
+
+Each domain has its own active-low reset and its own two-stage synchronizer,
+bypassed by ``test_mode`` in scan test. The ring and TAP resets assert at once
+and release at the second edge of their clock. The core reset is synchronized
+on both edges, because an asynchronous assertion could move a selected
+macro's address and enable inside their setup and hold window and disturb
+stored patterns and constants. The raw ``rst_n`` still drops the port
+handshakes at once.
+
+The minimum core reset is 4 ``ring_clk`` periods. The core side of the ring
+handshake must be cleared long enough for the ring side to see its
+acknowledge low, which takes two ``ring_clk`` edges through the synchronizer
+plus one for the request to fall. The two ``clk`` edges of the core
+synchronizer are far shorter. The ring and TAP resets need 4 periods of their
+own clock for the same reason.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - macro
+     - count
+     - contents
+   * - A0 to A4
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 5
+     - axial hit buffers, bank 0 at addresses 0 to 255, bank 1 at 256 to 511
+   * - S0 to S2
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 3
+     - stereo hit buffers, banked as above
+   * - P0, P1
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - patterns 0 to 511 and 512 to 1023
+   * - K0 to K2
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 3
+     - 64 sectors of 8 constant words, 192 bits across the three macros
+
+Every macro sits behind one wrapper module with its clock gate, an output
+register and the self-test compare. The read data goes straight into a flop
+with no logic in front of it, because the macro's clock-to-output at the slow
+corner is 6.4 ns of the 8.695 ns period. That flop is clocked through a gate
+opened by the read of the cycle before, so it holds the data until the next
+read. ``A_DLY`` is tied high. ``A_CLK`` and ``A_BIST_CLK`` share the gated
+clock. The self-test controller drives the macros' own ``A_BIST_*`` pins.
+
+Units and pipeline
+------------------
+
+The front end takes the three streams, fills the hit buffers and gathers each
+road's candidates. The back end holds two candidate slots, enumerates the
+combinations, fits them and sends the records. The ring interface, the TAP
+and the self-test controller sit beside them.
+
+Input stage
+...........
+
+Each stream is registered at the port and passes a two-word buffer. After a
+core reset each stream is aligned to the others by its end-of-event markers
+before anything is stored. A cluster is written to its layer's hit buffer in
+arrival order, and the superstrip index of that layer and bank is updated: 16
+start addresses, each with a valid bit, and a 9-bit cluster count. A
+superstrip whose start is not yet set starts at the count, so a superstrip
+holding all 256 clusters of a bank is not read as empty. A read of the same
+macro by the gathering wins over a write.
+
+Candidate gathering
+...................
+
+For each road the pattern is read from P0 or P1, the five axial superstrips are
+looked up in the index, and the five axial layers are read in parallel, at
+most 8 candidates each. On the three paired layers the stereo layer is then
+scanned from the superstrip that holds the first window's low end until the
+first cluster past the last window's high end. Each stereo cluster is
+compared with all axial windows at once, so one cluster can form several space
+points in one cycle. There is no read limit, and a scan reads at most the 256
+clusters of a bank, which fits in the 256 fit cycles of a capped road.
+
+Candidate store and enumerator
+..............................
+
+The store has two road slots used in turn. The gathering fills one while the
+fit works on the other. Each slot also holds words 0 and 4 of its sector's
+constants, prefetched when the road's pattern is known. The enumerator steps
+through the combinations with layer 0 fastest, capped at 64, and moves to the
+next ready slot with no idle cycle.
+
+Linearized fit
+..............
+
+Eight columns each compute a dot product of the eight coordinates with the
+sector's coefficients plus an offset. ``MULTS_PER_COLUMN`` sets the
+multipliers per column, 2 in this design, so a combination takes 4 cycles. In
+cycle k the coordinates 2k and 2k+1 are broadcast from registers duplicated per
+column pair, and the coefficients come from constant word k (word 0 from the
+slot, words 1 to 3 read from K0 to K2 in the cycles before). The products are
+registered, and the accumulator adds both products in one cycle. The fourth
+cycle of the constant port is free and serves prefetches and ring writes.
+
+One squarer is shared by the three residuals over three cycles, and the sum
+is compared with the cut.
+
+Output
+......
+
+A skid buffer holds four records of two beats. The enumerator issues a
+combination only when the records already in flight will fit, so the fit
+pipeline never stalls in the middle. Backpressure therefore stops the
+enumerator, then fills the candidate store, and then stops the road input.
+
+Latency
+.......
+
+For a one-combination road entering an idle pipeline, the plan counts 9 edges
+from acceptance to the commit of its candidates (port register 1, pattern read
+2, index lookup and axial read 2, stereo lookup and read 2, window compare and
+commit 2) and about 15 from the commit to the last track beat (coordinate
+select 1, fit 4 plus 2, chi-square 4, output 2, plus the slot hand-over). That
+is about 24 against the limit of 28. Each stereo cluster that the scan reads
+ahead of the window adds one cycle, so the limit holds with up to 4 of them.
+A full bank averages 16 clusters per superstrip, and a road whose window lies
+behind 5 or more of them misses the limit. That case stays open (design review
+S2).
+
+Register ring and self-test
+---------------------------
+
+The ring node forwards every byte after two ``ring_clk`` cycles, acts on
+frames whose hop count is 0, and holds the registers. A memory write frame is
+taken only while the core is drained, and is sent to the core by the
+handshake. Settings snapshots follow each other on the same handshake whenever
+no write is pending.
+
+The TAP holds the self-test start and status registers. The March C-
+controller runs on ``clk`` and tests one macro of each floorplan row at a
+time, in four groups, so that no row carries the self-test current of all its
+macros at once.
+
+Clock gating
+------------
+
+``clk`` enters at the north edge centre and runs to a root in the central
+crossing. Unit clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``)
+sit near the root for the fit array, the enumerator and store, the gathering,
+each hit buffer's write side and index, the output and the self-test
+controller. Synthesis adds register-level gates with the same cell and its
+test enable tied low, which scan insertion joins to ``scan_en`` so that gated
+registers shift.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. All SRAM pins lie on one long edge, so each
+macro row faces a logic band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - orientation
+     - macros, west to east
+   * - N, at the north edge
+     - R0
+     - A0, P0, gap for ``clk`` and ring pins, P1
+   * - band U
+     -
+     - axial input, index, road lookup, ring logic
+   * - M1
+     - MX
+     - A1, A2, crossing gap, A3, A4
+   * - M2
+     - R0
+     - S0, S1, crossing gap, K0
+   * - band L
+     -
+     - stereo input, space points, candidate store, fit array (east), output
+   * - S, at the south edge
+     - MX
+     - S2, gap for TAP and scan pins, K1, K2
+
+Axial and road pins enter band U on the west edge, stereo pins band L, and
+tracks leave band L on the east edge. The crossing carries the clock root, the
+unit gates and the signals between the bands, and holds no large logic. The
+candidate store and enumerator sit in band L at the crossing's south mouth,
+beside the fit array, which lies between K0 above and K1, K2 below.
+
+Main sizes
+..........
+
+- Macro area: 8 x 416.64 x 191.34 um plus 5 x 784.48 x 191.34 um, which is
+  1.39 mm2.
+- Widest row: M1 holds 4 x 416.64 = 1,667 um of macros plus a crossing of
+  about 450 um, so the core is at least 2,120 um wide.
+- Macro rows take 4 x 191.34 = 765 um of height. The two bands share the rest.
+- Pin-access halos of 20 um run along the 7.3 mm of macro pin edges.
+
+Power grid
+----------
+
+Metal5 straps run over the rows and across the macros, whose supply pins run
+upright on Metal4. TopMetal1 runs vertically and TopMetal2 horizontally. Each
+rail enters at five taps on TopMetal2, split between the north and south
+edges. The static drop on each rail must stay within 2% (24 mV) at 1.25 times
+the power-virus power, so the sign-off limit is 1.6% at the workload's own
+power. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
+side for over 50 um.
