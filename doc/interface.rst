@@ -292,6 +292,9 @@ end-of-event record:
   same event: cluster order error;
 - the 257th and later clusters of one layer in one event: cluster overflow.
 
+The order rule is applied first, and only stored clusters count towards the
+256.
+
 Dropped clusters take part in nothing else. A marker is never dropped in
 normal operation.
 
@@ -305,7 +308,10 @@ stream will send next (event number + 1, modulo 256). A stream that has found
 its first marker waits (ready low) until all three have found theirs. The
 streams whose next event is behind the latest one, in modulo-256 order over a
 half range of 128, then discard whole events (up to and including each marker)
-until all three agree, and normal operation starts with that event in bank 0.
+until all three agree. After each discarded event the stream's next event is
+that event's marker number plus one. Normal operation then starts with the
+agreed event in bank 0. Next events exactly 128 apart are outside the
+procedure's range, and the outcome is then undefined.
 
 So a sender that starts from nothing must send a marker first. The testbench
 and users send a marker of event number N-1 ahead of event N after every core
@@ -347,7 +353,8 @@ in that layer whose superstrip is the pattern's superstrip for L, in arrival
 order. Only the first 8 are kept. A road with more sets its candidate
 truncation flag.
 
-On the three paired layers the candidates are space points. For stereo layer
+On the three paired layers the candidates are space points, formed from the
+axial candidates kept by that rule. For stereo layer
 s (paired with axial layer L = 2s) the window of an axial candidate at
 position a is every stereo position p with
 ``a + low_s <= p <= a + high_s``, where ``low_s`` and ``high_s`` are the
@@ -430,9 +437,10 @@ combinations issued less one, and must be at most 4.0.
 The road latency is counted in ``clk`` cycles from the edge at which a road is
 accepted to the edge at which the last beat of its last track is accepted. For
 a road with one combination that passes the cut, entering an idle pipeline
-with ``track_ready`` held high, it must be at most 28 cycles. The latency
-grows by one cycle for each stereo cluster that the scan of a paired layer
-reads ahead of the first window.
+with ``track_ready`` held high, it must be at most 28 cycles. The scan of a
+paired layer starts at the first cluster of the stereo superstrip that holds
+the low end of the first axial candidate's window, so the latency grows by one
+cycle for each stereo cluster of that superstrip ahead of the window.
 
 Backpressure
 ............
