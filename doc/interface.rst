@@ -489,7 +489,9 @@ hop count minus one (modulo 256). A chip that acts on a read of a register
 replaces data bytes 3 to 10 with the register's value on the way out. Reads
 of a memory are refused and their data bytes pass unchanged. A frame that ends
 before 11 bytes is discarded and flagged. Bytes past the eleventh are ignored
-and flagged. Every byte is forwarded in every case.
+and flagged. Length errors are flagged only by the chip that acts on the
+frame, and command bits 3:2 are not checked. Every byte is forwarded in every
+case.
 
 Registers
 .........
@@ -536,7 +538,9 @@ Registers
 
 Bits not listed read as zero and ignore writes. A register write to another
 address, a read of another address, and any other target are refused and set
-``ERROR`` bit 3. A read of an unused address returns zero data.
+``ERROR`` bit 3. A read of an unused address returns zero data. Writes to
+``ID`` and ``STATUS`` are ignored without an error. A memory write that is
+both early and behind a pending one sets ``ERROR`` bits 0 and 1.
 
 Settings in the core
 ....................
