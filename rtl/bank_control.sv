@@ -26,9 +26,9 @@ module bank_control (
   logic [3:0] end_set;
   logic [3:0] end_clear;
   logic [7:0] marker_number [4];            // entry 2 * bank + stream
-  logic [5:0] error_flags;                  // bits 3 * bank + 2 to 3 * bank
-  logic [5:0] error_set;
-  logic [5:0] error_clear;
+  logic [1:0][2:0] error_flags;             // per bank
+  logic [1:0][2:0] error_set;
+  logic [1:0][2:0] error_clear;
   logic [1:0] copy_pending;                 // finished bank waits for the next one to free
   logic [1:0] next_free;
 
@@ -36,41 +36,42 @@ module bank_control (
   assign bank_full    = end_of_event[{road_bank, 1'b0}] && end_of_event[{road_bank, 1'b1}];
   assign event_axial  = marker_number[{road_bank, 1'b0}];
   assign event_stereo = marker_number[{road_bank, 1'b1}];
-  assign bank_errors  = error_flags[3 * road_bank +: 3];
+  assign bank_errors  = error_flags[road_bank];
 
   // INDEX COPY
   // Each hit buffer keeps the index of the bank being written and a copy for
   // the gather. The copy is taken when the stream leaves a finished bank for
-  // a free one, because the gather is then done with the previous copy.
+  // a free one, because the gather is then done with the previous copy. A
+  // release while a stream finishes or waits is always of the bank it moves
+  // to, since the road side is one event behind it.
   for (genvar s = 0; s < 2; s++) begin : g_stream
     assign stream_blocked[s] = end_of_event[{stream_bank[s], 1'(s)}];
-    assign next_free[s]      = !end_of_event[{!stream_bank[s], 1'(s)}] || (release_bank && road_bank == !stream_bank[s]);
-    assign index_copy[s]     = (marker_take[s] && next_free[s])
-                            || (copy_pending[s] && release_bank && road_bank == stream_bank[s]);
+    assign next_free[s]      = !end_of_event[{!stream_bank[s], 1'(s)}] || release_bank;
+    assign index_copy[s]     = (marker_take[s] && next_free[s]) || (copy_pending[s] && release_bank);
   end
 
   // BANK STATE
   always_comb begin
     end_set     = 4'd0;
-    error_set   = 6'd0;
+    error_set   = '0;
     end_clear   = 4'd0;
-    error_clear = 6'd0;
+    error_clear = '0;
     for (int s = 0; s < 2; s++) begin
       end_set[{stream_bank[s], 1'(s)}] = marker_take[s];
-      error_set[3 * stream_bank[s] +: 3] = error_set[3 * stream_bank[s] +: 3]
-                                         | {layer_error[s], overflow_error[s], order_error[s]};
+      error_set[stream_bank[s]] = error_set[stream_bank[s]]
+                                | {layer_error[s], overflow_error[s], order_error[s]};
     end
     if (release_bank) begin
       end_clear[{road_bank, 1'b0}]   = 1'b1;
       end_clear[{road_bank, 1'b1}]   = 1'b1;
-      error_clear[3 * road_bank +: 3] = 3'b111;
+      error_clear[road_bank] = 3'b111;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_of_event <= 4'd0;
-      error_flags  <= 6'd0;
+      error_flags  <= '0;
       stream_bank  <= 2'd0;
       road_bank    <= 1'b0;
       copy_pending <= 2'd0;
