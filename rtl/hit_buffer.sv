@@ -46,7 +46,6 @@ module hit_buffer (
   logic                  order_violation;
   logic                  overflow_violation;
   logic                  write_go;
-  logic                  memory_write;
   logic [8:0]            memory_address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]           read_data;
@@ -63,7 +62,7 @@ module hit_buffer (
   assign write_go       = write_valid && !order_violation && !overflow_violation && !read_valid;
   assign write_taken    = write_valid && (order_violation || overflow_violation || !read_valid);
   assign order_error    = write_valid && order_violation;
-  assign overflow_error = write_valid && overflow_violation;
+  assign overflow_error = write_valid && overflow_violation && !order_violation;
 
   // INDEX CLOCK
   assign index_enable = write_go || index_copy;
@@ -113,7 +112,6 @@ module hit_buffer (
   assign lookup_count = road_slot[16];
 
   // MACRO
-  assign memory_write   = write_go;
   assign memory_address = read_valid ? read_address : {write_bank, write_count[7:0]};
 
   sram_512x32 u_memory (
@@ -121,7 +119,7 @@ module hit_buffer (
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .select        (read_valid || write_go),
-    .write         (memory_write),
+    .write         (write_go),
     .address       (memory_address),
     .write_data    ({18'd0, write_position}),
     .read_data     (read_data),
