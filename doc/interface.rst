@@ -487,9 +487,10 @@ address bits 8:0 are used.
 A chip acts on a frame whose hop count is 0 on arrival. Every chip forwards the
 hop count minus one (modulo 256). A chip that acts on a read of a register
 replaces data bytes 3 to 10 with the register's value on the way out. Reads
-of a memory are refused and their data bytes pass unchanged. A frame that ends
+of a memory are refused, set ``ERROR`` bit 3, and their data bytes pass
+unchanged. A frame that ends
 before 11 bytes is discarded and flagged. Bytes past the eleventh are ignored
-and flagged. Length errors are flagged only by the chip that acts on the
+and flagged, and the first 11 bytes take effect. Length errors are flagged only by the chip that acts on the
 frame, and command bits 3:2 are not checked. Every byte is forwarded in every
 case.
 
@@ -556,7 +557,10 @@ Pause and memory writes
 .......................
 
 Patterns and constants may change only while no road is in the block. With
-``CONTROL.pause`` set, road acceptance stops after the next road marker. The
+``CONTROL.pause`` set, road acceptance stops after the next road marker, or at
+once if no road has been accepted since the last marker or the core reset.
+Whether a road offered in the cycle in which pause reaches the core is still
+accepted is free. The
 core is drained when acceptance has stopped at an event boundary (or no road
 has been accepted since the core reset) and no road, combination or record is
 left inside, including the output buffer. ``STATUS.drained`` shows this
@@ -608,7 +612,7 @@ memory write never loses it: the write is done after the reset if it was not
 done before, and it may be done twice with the same address and data. A ring
 reset during a memory write either completes it or cancels it whole. A TAP
 reset never starts a self-test. A core reset during the self-test start can
-restart the test, and the status always describes the last complete run.
+restart the test. A core reset clears the self-test status.
 
 The first cycle after a reset ends is served normally: a word offered then is
 taken by the same rules as at any other time.

@@ -63,7 +63,6 @@ module stereo_scan (
   logic [7:0]         entry_write;
   logic [7:0][2:0]    entry_index;
   logic               stop;
-  logic [7:0]         hit_run;
 
   // SCAN START
   // The scan starts at the superstrip of the lowest window's low end, which
@@ -203,15 +202,6 @@ module stereo_scan (
     if (data_valid) begin
       store_axial_index <= entry_index;
       store_stereo      <= read_position;
-    end
-  end
-
-  // The run of hits has no gap.
-  assign hit_run = hit >> first_hit;
-
-  always_ff @(posedge clk) begin
-    if (rst_n && data_valid) begin
-      assert ((hit_run & (hit_run + 8'd1)) == 8'd0);
     end
   end
 

@@ -43,6 +43,7 @@ module track_output (
   logic [31:0]       combination_count;
   logic              any_truncated;
   logic              any_cap;
+  logic              issued;                 // issue of the previous cycle
   logic [127:0]      event_record;
 
   // END-OF-EVENT RECORD
@@ -52,6 +53,17 @@ module track_output (
                          marker_event[27:4], road_count, track_count};
 
   // EVENT COUNTERS
+  // The combination count takes the issue a cycle late to keep the issue
+  // decision out of its carry chain. The end-of-event record waits for an
+  // empty fit pipeline, so it always sees the count complete.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= issue;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       road_count        <= 16'd0;
@@ -76,7 +88,7 @@ module track_output (
       if (record_valid && track_count != 16'hFFFF) begin
         track_count <= track_count + 16'd1;
       end
-      if (issue) begin
+      if (issued) begin
         combination_count <= combination_count + 32'd1;
       end
     end

@@ -31,7 +31,6 @@ module jtag_driver (
   int     bits_shifted = 0;
   int     reset_edges = 0;
   event   update_dr;                     // falling edge in Update-DR
-  realtime update_dr_time = 0.0;
   realtime capture_dr_time = 0.0;        // rising edge that leaves Capture-DR
 
   initial begin
@@ -86,10 +85,8 @@ module jtag_driver (
   end
 
   always @(negedge tck)
-    if (state == UPDATE_DR) begin
-      update_dr_time = $realtime;
+    if (state == UPDATE_DR)
       -> update_dr;
-    end
 
   always @(posedge tck)
     if (active && !trst_n && tdo !== 1'b0) begin

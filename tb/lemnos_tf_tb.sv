@@ -257,7 +257,7 @@ module lemnos_tf_tb;
 
   function automatic bit any_beat_bit(input int position, input bit end_of_event);
     for (int beat = 0; beat + 1 < track_sink.expected_beats; beat += 2)
-      if (track_sink.beat_data(beat)[63] == end_of_event && track_sink.beat_data(beat)[position])
+      if (track_sink.expected[2*beat+1][63] == end_of_event && track_sink.expected[2*beat+1][position])
         return 1'b1;
     return 1'b0;
   endfunction
@@ -276,10 +276,13 @@ module lemnos_tf_tb;
   endtask
 
   // RESETS
-  // Every check starts once each clock has seen a few edges with its reset
-  // low, because the design's state is undefined until then.
+  // The resets start high for a few edges of every clock, so that each
+  // reset synchronizer output is high before the reset falls. A two-state
+  // simulator that starts it low would otherwise see no falling edge, and
+  // registers behind a stopped gated clock would keep their start values.
+  // Checks begin once the resets have acted.
   task automatic power_on();
-    #1;
+    #130;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     trst_n     = 1'b0;
@@ -337,7 +340,7 @@ module lemnos_tf_tb;
   always @(posedge clk) begin
     core_out_edges = rst_n ? core_out_edges + (core_out_edges < 8) : 0;
     if (monitors_on && core_out_edges >= 3 &&
-        $isunknown({axial_ready, stereo_ready, road_ready, track_valid}))
+        ((^{axial_ready, stereo_ready, road_ready, track_valid}) === 1'bx))
       fail($sformatf("unknown core output: axial_ready %b stereo_ready %b road_ready %b track_valid %b",
                      axial_ready, stereo_ready, road_ready, track_valid));
   end
@@ -345,7 +348,7 @@ module lemnos_tf_tb;
   int tap_out_edges = 0;
   always @(posedge tck) begin
     tap_out_edges = trst_n ? tap_out_edges + (tap_out_edges < 8) : 0;
-    if (monitors_on && tap_out_edges >= 3 && $isunknown(tdo))
+    if (monitors_on && tap_out_edges >= 3 && ((^(tdo)) === 1'bx))
       fail("tdo is unknown");
   end
 
@@ -587,7 +590,7 @@ module lemnos_tf_tb;
         int roads;
         int combinations;
         roads        = int'(head[31:16]);
-        combinations = int'(track_sink.beat_data(beat + 1)[31:0]);
+        combinations = int'(track_sink.expected[2*beat+3][31:0]);
         if (roads >= 2 && combinations == 64 * roads && tracks == combinations && head[15:0] == tracks) begin
           real rate;
           rate = real'(track_sink.accept_cycle[last_beat] - track_sink.accept_cycle[first_beat]) /
@@ -658,11 +661,11 @@ module lemnos_tf_tb;
           waited++;
         end
         wait_output_quiet(40);
-        if (track_sink.received == previous + 2 && !track_sink.beat_data(previous)[63]) begin
+        if (track_sink.received == previous + 2 && !track_sink.expected[2*previous+1][63]) begin
           int latency;
           latency = int'(track_sink.accept_cycle[previous + 1] - accepted);
-          if (track_sink.beat_data(previous)[60:51] != word[9:0])
-            fail($sformatf("latency road %h: track of pattern %h", word, track_sink.beat_data(previous)[60:51]));
+          if (track_sink.expected[2*previous+1][60:51] != word[9:0])
+            fail($sformatf("latency road %h: track of pattern %h", word, track_sink.expected[2*previous+1][60:51]));
           latency_samples++;
           if (latency > latency_worst)
             latency_worst = latency;
@@ -791,7 +794,8 @@ module lemnos_tf_tb;
     for (int s = 0; s < 3; s++)
       set_limit(s, STREAM_DEPTH);
     wait_traffic_done("streams_skew");
-    named_check("R1_bank_swap_deadlock", events >= 6, $sformatf("%0d events, six are needed", events));
+    named_check("R1_bank_swap_deadlock", events - 1 >= 5,
+                $sformatf("%0d events, five are needed for four bank swaps", events - 1));
   endtask
 
   // ERRORS AND CAPS
@@ -1110,6 +1114,8 @@ module lemnos_tf_tb;
     apply_registers();
   endtask
 
+  bit first_cycle_offered = 1'b0;
+
   task automatic core_reset_mid_traffic();
     int target;
     target = track_sink.expected_beats / 4 + $urandom_range(track_sink.expected_beats / 2);
@@ -1124,6 +1130,14 @@ module lemnos_tf_tb;
     release_streams();
     #140;
     rst_n = 1'b1;
+
+    // The core serves the cycle after its second edge, and a word is
+    // offered on every stream by then.
+    wait_clk(2);
+    first_cycle_offered = axial_valid === 1'b1 && stereo_valid === 1'b1 && road_valid === 1'b1;
+    @(posedge clk);
+    $display("%0t first cycle after the core reset: ready axial %b stereo %b road %b",
+             $time, axial_ready, stereo_ready, road_ready);
   endtask
 
   task automatic run_reset_core();
@@ -1133,6 +1147,7 @@ module lemnos_tf_tb;
     core_reset_mid_traffic();
     wait_traffic_done("reset_core after the reset");
     named_check("R6_core_reset_in_memory_write", memory_writes > 0, "no memory writes");
+    named_check("first_cycle_after_core_reset", first_cycle_offered, "no word offered in the first cycle");
     named_check("SR3_memory_kept_through_core_reset", 1'b1, "");
     named_check("SR4_alignment_after_core_reset", 1'b1, "");
     named_check("SR5_settings_after_core_reset", 1'b1, "");
@@ -1204,7 +1219,8 @@ module lemnos_tf_tb;
           ring_reset_pulse(160.0);
         end
       join
-      wait_ring(4);
+      // The next frame starts in the first cycle that the ring serves.
+      wait_ring(2);
       if (i == steps - 1 || i % 4 == 0) begin
         check_reset_registers("after a ring reset");
       end else begin
@@ -1269,11 +1285,18 @@ module lemnos_tf_tb;
   // A self-test started by a TAP reset alone would leave the memories at
   // zero, which the tracks would show.
   task automatic tap_reset_idle();
+    logic [63:0] value;
     for (int k = 0; k < 4; k++) begin
       wait_tck(3 + 5 * k);
       #(7.1 * k);
+      jtag.hold_mode(1'b1);
       tap_reset_pulse(160.0);
-      jtag.go_idle();
+      // Leave Test-Logic-Reset in the first cycle that the TAP serves.
+      wait_tck(2);
+      jtag.clock_mode(1'b0);
+      jtag.scan_dr(32, 64'h0, value);
+      if (value[31:0] !== IDCODE_VALUE)
+        fail($sformatf("IDCODE in the first cycle after a TAP reset reads %h", value[31:0]));
     end
   endtask
 
@@ -1486,24 +1509,33 @@ module lemnos_tf_tb;
       void'($urandom(seed));
     $display("RUN %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
     load_case();
-    case (test_name)
-      "workload":       run_workload();
-      "latency":        run_latency(1'b0);
-      "latency_full":   run_latency(1'b1);
-      "backpressure":   run_paced(2, 30, "backpressure");
-      "streams_skew":   run_streams_skew();
-      "errors_caps":    run_errors_caps();
-      "ring":           run_ring();
-      "reset_core":     run_reset_core();
-      "reset_ring_tap": run_reset_ring_tap();
-      "reset_all":      run_reset_all();
-      "mbist":          run_mbist();
-      "regression": begin
-        run_paced(1, 15, "regression");
-        check_full_range();
-      end
-      default:          fail({"unknown test ", test_name});
-    endcase
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "latency")
+      run_latency(1'b0);
+    else if (test_name == "latency_full")
+      run_latency(1'b1);
+    else if (test_name == "backpressure")
+      run_paced(2, 30, "backpressure");
+    else if (test_name == "streams_skew")
+      run_streams_skew();
+    else if (test_name == "errors_caps")
+      run_errors_caps();
+    else if (test_name == "ring")
+      run_ring();
+    else if (test_name == "reset_core")
+      run_reset_core();
+    else if (test_name == "reset_ring_tap")
+      run_reset_ring_tap();
+    else if (test_name == "reset_all")
+      run_reset_all();
+    else if (test_name == "mbist")
+      run_mbist();
+    else if (test_name == "regression") begin
+      run_paced(1, 15, "regression");
+      check_full_range();
+    end else
+      fail({"unknown test ", test_name});
     finish_run();
   end
 

@@ -58,9 +58,9 @@ module ring_master (
   endtask
 
   // Sends one frame of the given length and at least one idle byte after it.
-  task automatic send_frame(input logic [7:0] bytes [0:15], input int length, input int idle);
+  task automatic send_frame(input logic [127:0] bytes, input int length, input int idle);
     for (int i = 0; i < length; i++)
-      push({i == length - 1, 1'b1, bytes[i]});
+      push({i == length - 1, 1'b1, bytes[8*i +: 8]});
     for (int i = 0; i < (idle < 1 ? 1 : idle); i++)
       push({2'b00, 8'($urandom)});
     frames_sent++;
@@ -71,14 +71,10 @@ module ring_master (
   task automatic send_command(input logic [7:0] hop, input bit write, input logic [2:0] target,
                               input logic [9:0] address, input logic [63:0] value,
                               input int length);
-    logic [7:0] bytes [0:15];
-    bytes[0] = hop;
-    bytes[1] = {write, target, 2'b00, address[9:8]};
-    bytes[2] = address[7:0];
-    for (int i = 0; i < 8; i++)
-      bytes[3+i] = value[8*i +: 8];
-    for (int i = 11; i < 16; i++)
-      bytes[i] = 8'($urandom);
+    logic [127:0] bytes;
+    bytes = {$urandom, $urandom, $urandom, $urandom};
+    bytes[23:0]  = {address[7:0], write, target, 2'b00, address[9:8], hop};
+    bytes[87:24] = value;
     send_frame(bytes, length, 1);
   endtask
 
@@ -159,7 +155,7 @@ module ring_master (
                      ring_out_data, stage_data[1], stage_frame[1]);
         end
       end
-      if (active && $isunknown({ring_out_frame, ring_out_data}) && reset_age >= 3) begin
+      if (active && ((^{ring_out_frame, ring_out_data}) === 1'bx) && reset_age >= 3) begin
         errors++;
         $display("%0t ERROR ring output unknown: frame %b data %h", $time, ring_out_frame, ring_out_data);
       end

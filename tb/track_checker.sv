@@ -53,10 +53,6 @@ module track_checker #(
     return expected[2*beat+1];
   endfunction
 
-  function automatic bit beat_last(input int beat);
-    return expected[2*beat][0];
-  endfunction
-
   // A record starting at this beat that is an end-of-event record.
   function automatic bit is_end_of_event(input int beat);
     return expected[2*beat+1][63] && !expected[2*beat][0];
@@ -65,7 +61,7 @@ module track_checker #(
   // COMPARE
   always @(posedge clk) begin : compare
     if (active && rst_n === 1'b1) begin
-      if ($isunknown(track_valid)) begin
+      if (((^(track_valid)) === 1'bx)) begin
         errors++;
         $display("%0t ERROR track_valid is unknown", $time);
       end
@@ -76,7 +72,7 @@ module track_checker #(
           $display("%0t ERROR track beat %0d changed while stalled: valid %b last %b data %h, was last %b data %h",
                    $time, received, track_valid, track_last, track_data, stalled_last, stalled_data);
       end
-      if (track_valid === 1'b1 && $isunknown({track_last, track_data})) begin
+      if (track_valid === 1'b1 && ((^{track_last, track_data}) === 1'bx)) begin
         errors++;
         $display("%0t ERROR track beat %0d is unknown: last %b data %h", $time, received, track_last, track_data);
       end
