@@ -601,6 +601,11 @@ def errors_caps():
     events.append(case.event(0x47, axial, stereo, [p_low_top, p_high_top, p_low_zero, p_high_zero,
                                                    p_low_mixed, p_high_mixed]))
 
+    # stereo layers left empty over the clusters of an earlier event in the bank
+    grid_patterns = [pattern(0x060 + strip, [strip] * 5, quiet_sector) for strip in range(16)]
+    stale = stale_bank_events(case, 0x48, grid_patterns, windows)
+    events += stale
+
     # The cut sits one below the largest chi-square there is, which only
     # residuals of -32768 on all three columns reach.
     cut = 3 * (1 << 30) - 1
@@ -620,7 +625,79 @@ def errors_caps():
     require(case, any(road["total"] == 0 for road in roads), "zero-candidate road missing")
     require(case, sum(chi2 > cut for road in roads for chi2 in road["chi2"]) == 1, "cut at the top")
     require(case, any(0x7FFF7FFF7FFF7FFF == beat[1] for beat in case.expected), "largest parameters")
+    check_stale_bank(case, trace, len(events) - len(stale))
+
+    # the road stream finds its first marker 127 events behind the cluster streams
+    unlagged = case.expected
+    case.main = lagging_start(case, case.main, 2)
+    case.expected = case.model(case.main)
+    require(case, case.expected == unlagged, "lagging road stream changes the output")
     return case
+
+
+def grid_event(case, number, roads, windows, empty=None):
+    """One cluster in the middle of every superstrip of every layer but the stereo layer empty."""
+    axial = [[strip_start(strip) + 512 for strip in range(16)] for _ in range(m.AXIAL_LAYERS)]
+    stereo = [[] if s == empty else [strip_start(strip) + 512 + (windows[s][0] + windows[s][1]) // 2
+                                     for strip in range(16)]
+              for s in range(m.STEREO_LAYERS)]
+    return case.event(number, axial, stereo, roads)
+
+
+def stale_bank_events(case, first, grid_patterns, windows):
+    """Events in bank 0 with one stereo layer empty, each after a bank-0 event that filled it.
+
+    The roads of the empty layer read no stereo cluster, so they give no
+    track. Clusters left in the bank from before lie in their windows.
+    """
+    rng = case.rng
+    events = [grid_event(case, first, rng.sample(grid_patterns, 3), windows),
+              grid_event(case, first + 1, rng.sample(grid_patterns, 2), windows)]
+    for s in range(m.STEREO_LAYERS):
+        roads = list(grid_patterns)
+        rng.shuffle(roads)
+        events.append(grid_event(case, first + 2 + 2 * s, roads, windows, empty=s))
+        if s < m.STEREO_LAYERS - 1:
+            events.append(grid_event(case, first + 3 + 2 * s, rng.sample(grid_patterns, 1), windows))
+    return events
+
+
+def check_stale_bank(case, trace, first):
+    events = events_of(trace)[first:]
+    require(case, [event["bank"] for event in events][2::2] == [0, 0, 0], "empty layers not in bank 0")
+    for s, event in enumerate(events[2::2]):
+        require(case, event["stereo"][s] == 0 and event["tracks"] == 0 and event["roads"] == 16,
+                f"stereo layer {s} not empty or a road with a track")
+    require(case, all(event["tracks"] == event["roads"] > 0 for event in events[1::2]), "grid event")
+
+
+# ALIGNMENT
+def lagging_start(case, streams, stream, lag=127):
+    """One stream starts lag events behind the others, with an odd next event.
+
+    Its first event after the start-up marker holds words, so the stream is
+    discarding inside an event and not only at markers.
+    """
+    streams = [list(words) for words in streams]
+    cluster = stream < 2
+    is_marker = m.is_cluster_marker if cluster else m.is_road_marker
+    words = streams[stream]
+    require(case, is_marker(words[0]), "stream without a start-up marker")
+    latest = (words[0] + 1) & 0xFF
+    first = (latest - lag) & 0xFF
+    require(case, first % 2 == 1 and 0 < lag < 128, "lagging stream with an even next event")
+
+    def marker(number):
+        return m.cluster_marker(number, case.noise(23)) if cluster else m.road_marker(number, case.noise(7))
+
+    if cluster:
+        body = [case.cluster(case.rng.randrange(m.STEREO_LAYERS), case.rng.randrange(TOP + 1))
+                for _ in range(3)]
+    else:
+        body = [m.road_word(case.rng.randrange(m.PATTERNS), case.noise(5)) for _ in range(3)]
+    prefix = [marker(first - 1), *body] + [marker(first + k) for k in range(lag - 1)]
+    streams[stream] = prefix + words
+    return tuple(streams)
 
 
 # REGISTER RING
@@ -715,7 +792,10 @@ def reset_all():
     load_random_patterns(case, 8, [31])
     case.main = case.streams(random_events(case, 0xC8, 12, roads=(2, 8)))
     case.set_registers(cut_between(case, case.main, 0.6), windows)
+    unlagged = case.model(case.main)
+    case.main = lagging_start(case, case.main, 0)
     case.expected = case.model(case.main)
+    require(case, case.expected == unlagged, "lagging axial stream changes the output")
     return case
 
 
@@ -757,8 +837,11 @@ def regression():
     case.main = case.streams(events)
     case.set_registers(cut_between(case, case.main, 0.6), windows)
     trace = []
-    case.expected = case.model(case.main, trace=trace)
+    unlagged = case.model(case.main, trace=trace)
     require(case, any(road["truncated"] for road in roads_of(trace)), "no truncation")
+    case.main = lagging_start(case, case.main, 1)
+    case.expected = case.model(case.main)
+    require(case, case.expected == unlagged, "lagging stereo stream changes the output")
     return case
 
 

@@ -962,6 +962,9 @@ module lemnos_tf_tb;
     load_memory(0, memory_writes, 64'h0);
     read_error_expect(64'h0, "after the reload");
 
+    step("back-to-back memory writes");
+    back_to_back_writes();
+
     // Memory writes for another chip act nowhere, even while drained.
     if (memory_writes > 0)
       ring.send_command(8'd4, 1'b1, memory_image[2][2:0], memory_image[1][9:0], ~memory_image[2], 11);
@@ -1052,9 +1055,47 @@ module lemnos_tf_tb;
     named_check("R8_write_in_traffic_refused", road_pattern_entry >= 0 && constant_entry >= 0,
                 "no pattern or constant word used by the roads");
     named_check("SR6_write_between_pause_and_drained", 1'b1, "");
+    if (back_to_back_accepted > 0)
+      named_check("back_to_back_writes", 1'b1, "");
+    else
+      $display("NOTE no second write of a back-to-back pair was accepted");
     if (pending_checked)
       named_check("write_while_pending_refused", 1'b1, "");
     named_check("ring_forwarding", ring.frames_sent > 100, "");
+  endtask
+
+  // Each word goes in corrupted and then right, the second frame a few idle
+  // bytes after the first. A second write that is accepted must complete as
+  // any other, and one that is refused is sent again.
+  int back_to_back_accepted = 0;
+
+  task automatic back_to_back_writes();
+    logic [63:0] value;
+    int          entries [0:1];
+    entries[0] = 0;
+    entries[1] = used_pattern_entry();
+    for (int k = 0; k < 2; k++) begin
+      int entry;
+      entry = entries[k];
+      if (entry < 0 || entry >= memory_writes)
+        continue;
+      for (int gap = 1; gap <= 8; gap++) begin
+        ring.memory_write_pair(memory_image[3*entry][2:0], memory_image[3*entry+1][9:0],
+                               memory_image[3*entry+2] ^ CORRUPTION, memory_image[3*entry+2], gap);
+        wait_write_done("after back-to-back writes");
+        ring.read_register(ERROR, value);
+        if (value[3:0] === 4'h0) begin
+          back_to_back_accepted++;
+        end else if (value[3:0] === 4'h2) begin
+          ring.write_register(ERROR, 64'hF);
+          send_memory_entry(entry, 64'h0);
+          wait_write_done("after a refused back-to-back write");
+        end else begin
+          fail($sformatf("back-to-back writes %0d idle bytes apart: ERROR reads %h", gap, value));
+        end
+      end
+    end
+    read_error_expect(64'h0, "after the back-to-back writes");
   endtask
 
   // Memory entries that the last road of the case reads: its pattern, and

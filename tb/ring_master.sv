@@ -57,25 +57,38 @@ module ring_master (
     queue_tail = queue_tail + 1;
   endtask
 
-  // Sends one frame of the given length and at least one idle byte after it.
-  task automatic send_frame(input logic [127:0] bytes, input int length, input int idle);
+  // Queues one frame of the given length and at least one idle byte after it.
+  task automatic queue_frame(input logic [127:0] bytes, input int length, input int idle);
     for (int i = 0; i < length; i++)
       push({i == length - 1, 1'b1, bytes[8*i +: 8]});
     for (int i = 0; i < (idle < 1 ? 1 : idle); i++)
       push({2'b00, 8'($urandom)});
     frames_sent++;
+  endtask
+
+  task automatic wait_sent();
     while (queue_head != queue_tail)
       @(negedge ring_clk);
   endtask
 
-  task automatic send_command(input logic [7:0] hop, input bit write, input logic [2:0] target,
-                              input logic [9:0] address, input logic [63:0] value,
-                              input int length);
+  task automatic send_frame(input logic [127:0] bytes, input int length, input int idle);
+    queue_frame(bytes, length, idle);
+    wait_sent();
+  endtask
+
+  function automatic logic [127:0] command_bytes(input logic [7:0] hop, input bit write, input logic [2:0] target,
+                                                 input logic [9:0] address, input logic [63:0] value);
     logic [127:0] bytes;
     bytes = {$urandom, $urandom, $urandom, $urandom};
     bytes[23:0]  = {address[7:0], write, target, 2'b00, address[9:8], hop};
     bytes[87:24] = value;
-    send_frame(bytes, length, 1);
+    return bytes;
+  endfunction
+
+  task automatic send_command(input logic [7:0] hop, input bit write, input logic [2:0] target,
+                              input logic [9:0] address, input logic [63:0] value,
+                              input int length);
+    send_frame(command_bytes(hop, write, target, address, value), length, 1);
   endtask
 
   task automatic write_register(input logic [9:0] address, input logic [63:0] value);
@@ -85,6 +98,14 @@ module ring_master (
   task automatic memory_write(input logic [2:0] target, input logic [9:0] address,
                               input logic [63:0] value);
     send_command(8'd0, 1'b1, target, address, value, 11);
+  endtask
+
+  // Two writes to one word with exactly idle bytes between the frames.
+  task automatic memory_write_pair(input logic [2:0] target, input logic [9:0] address,
+                                   input logic [63:0] first, input logic [63:0] second, input int idle);
+    queue_frame(command_bytes(8'd0, 1'b1, target, address, first), 11, idle);
+    queue_frame(command_bytes(8'd0, 1'b1, target, address, second), 11, 1);
+    wait_sent();
   endtask
 
   // READ CAPTURE
