@@ -97,16 +97,18 @@ module back_end #(
   logic [MULTS_PER_COLUMN-1:0][13:0]   group_coordinate;
   logic [23:0]                         sideband;
   logic [7:0][15:0]                    result;
+  logic                                result_next;
   logic                                result_valid;
   logic                                fit_busy;
   logic                                chi_busy;
-  logic                                record_valid;
-  logic                                record_drop;
+  logic                                record_done;
+  logic                                record_pass;
   logic [127:0]                        record;
 
   // OUTPUT
   logic                         credit;
   logic                         output_busy;
+  logic                         counting;
   logic                         road_done;
   logic                         road_done_truncated;
   logic                         road_done_cap;
@@ -119,7 +121,7 @@ module back_end #(
 
   assign fit_enable = active | fit_busy | chi_busy;
 
-  assign output_enable = output_busy | issue | road_done | marker_done;
+  assign output_enable = output_busy | counting | issue | road_done | marker_done;
 
   clock_gate u_store_gate (
     .clk         (clk),
@@ -207,7 +209,7 @@ module back_end #(
     .slot_point_stereo   (slot_point_stereo),
     .release_slot        (release_slot),
     .credit              (credit),
-    .pipeline_busy       (fit_busy | chi_busy),
+    .pipeline_busy       (fit_busy | chi_busy | counting),
     .active              (active),
     .issue               (issue),
     .group               (group),
@@ -271,6 +273,7 @@ module back_end #(
     .slot_word0       (slot_word0),
     .slot_word4       (slot_word4),
     .result           (result),
+    .result_next      (result_next),
     .result_valid     (result_valid),
     .busy             (fit_busy)
   );
@@ -280,11 +283,12 @@ module back_end #(
     .clk          (fit_clk),
     .rst_n        (rst_n),
     .chi2_cut     (chi2_cut),
+    .result_next  (result_next),
     .result_valid (result_valid),
     .result       (result),
     .sideband     (sideband),
-    .record_valid (record_valid),
-    .record_drop  (record_drop),
+    .record_done  (record_done),
+    .record_pass  (record_pass),
     .record       (record),
     .busy         (chi_busy)
   );
@@ -298,8 +302,8 @@ module back_end #(
     .track_ready         (track_ready),
     .track_last          (track_last),
     .track_data          (track_data),
-    .record_valid        (record_valid),
-    .record_drop         (record_drop),
+    .record_done         (record_done),
+    .record_pass         (record_pass),
     .record              (record),
     .issue               (issue),
     .road_done           (road_done),
@@ -308,6 +312,7 @@ module back_end #(
     .marker_done         (marker_done),
     .marker_event        (marker_event),
     .credit              (credit),
+    .counting            (counting),
     .busy                (output_busy)
   );
 

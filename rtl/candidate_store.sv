@@ -104,15 +104,19 @@ module candidate_store (
       if (capture_valid && capture_slot == slot && capture_word4) begin
         slot_word4[slot] <= read_word;
       end
+    end
 
-      for (int layer = 0; layer < 5; layer++) begin
+    for (genvar layer = 0; layer < 5; layer++) begin : g_layer
+      always_ff @(posedge clk) begin
         if (selected && axial_write[layer]) begin
           slot_axial[slot][layer][axial_index[layer]] <= axial_position[layer];
         end
       end
+    end
 
-      for (int stereo = 0; stereo < 3; stereo++) begin
-        for (int entry = 0; entry < 8; entry++) begin
+    for (genvar stereo = 0; stereo < 3; stereo++) begin : g_stereo
+      for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        always_ff @(posedge clk) begin
           if (selected && point_write[stereo][entry]) begin
             slot_point_axial[slot][stereo][entry]  <= point_axial_index[stereo][entry];
             slot_point_stereo[slot][stereo][entry] <= point_stereo[stereo];

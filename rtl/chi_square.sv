@@ -5,18 +5,20 @@ module chi_square (
   input  logic [31:0]       chi2_cut,
 
   // FIT RESULT
+  input  logic              result_next,   // result_valid of the next cycle
   input  logic              result_valid,
   input  logic [7:0][15:0]  result,
   input  logic [23:0]       sideband,      // truncation, cap, pattern, sector, combination
 
   // RECORD
-  output logic              record_valid,  // passes the cut
-  output logic              record_drop,   // fails the cut
+  output logic              record_done,   // the record below is complete
+  output logic              record_pass,   // and passes the cut
   output logic [127:0]      record,
   output logic              busy
 );
 
   logic [2:0]       stage;                 // square of residual 6, 7, then the compare
+  logic [2:0]       square_select;         // residual 5, 6, 7 into the squarer
   logic [4:0][15:0] parameter_hold;
   logic [15:0]      residual6;
   logic [15:0]      residual7;
@@ -52,9 +54,20 @@ module chi_square (
   end
 
   // SHARED SQUARER
-  assign square_input = ({16{result_valid}} & result[5])
-                      | ({16{stage[0]}} & residual6)
-                      | ({16{stage[1]}} & residual7);
+  // The squarer select has its own flops, kept apart from the stage tags,
+  // because the tags also drive the wide result hold.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_select <= 3'b000;
+    end else begin
+      square_select <= {square_select[1:0], result_next};
+    end
+  end
+
+  assign square_input = ({16{square_select[0]}} & result[5])
+                      | ({16{square_select[1]}} & residual6)
+                      | ({16{square_select[2]}} & residual7);
 
   always_ff @(posedge clk) begin
     square <= 32'($signed(square_input) * $signed(square_input));
@@ -73,8 +86,8 @@ module chi_square (
   assign chi2_saturated = chi2[31:23] != 9'd0 ? {23{1'b1}} : chi2[22:0];
   assign pass           = chi2 <= chi2_cut;
 
-  assign record_valid = stage[2] & pass;
-  assign record_drop  = stage[2] & ~pass;
+  assign record_done = stage[2];
+  assign record_pass = pass;
 
   // TRACK RECORD
   assign record = {parameter_hold[3], parameter_hold[2], parameter_hold[1], parameter_hold[0],

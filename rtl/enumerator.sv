@@ -72,6 +72,9 @@ module enumerator #(
   logic                 last_next;
   logic                 active_cap;
   logic [7:0][13:0]     coordinate;
+  logic [4:0][7:0][13:0] active_axial;
+  logic [2:0][7:0][2:0]  active_point_axial;
+  logic [2:0][7:0][13:0] active_point_stereo;
 
   // COMBINATION CAP
   // N > 64 is tested as n0 n1 n2 n3 > floor(64 / n4), which needs no
@@ -106,8 +109,9 @@ module enumerator #(
   assign read_count    = commit_bypass ? candidate_count : slot_count[read_slot];
 
   // READ SLOT
-  assign group_end  = active && int'(group) == GROUPS - 1;
-  assign road_end   = group_end && last;
+  assign group_end = active && int'(group) == GROUPS - 1;
+  assign road_end  = group_end && last;
+
   // The read slot can come round to the road still being finished when the
   // other slot held an empty road or a marker, so it waits for the release.
   assign read_finishing = active && last && group_slot == read_slot;
@@ -217,15 +221,29 @@ module enumerator #(
   // COORDINATE SELECTION
   // On a paired layer the candidate is a space point, whose axial position
   // is found through its axial candidate index.
-  always_comb begin
-    logic [2:0] axial_entry;
-    for (int stereo = 0; stereo < 3; stereo++) begin
-      axial_entry                = slot_point_axial[group_slot][stereo][index[2 * stereo]];
-      coordinate[2 * stereo]     = slot_axial[group_slot][2 * stereo][axial_entry];
-      coordinate[5 + stereo]     = slot_point_stereo[group_slot][stereo][index[2 * stereo]];
-    end
-    coordinate[1] = slot_axial[group_slot][1][index[1]];
-    coordinate[3] = slot_axial[group_slot][3][index[3]];
+  assign active_axial        = group_slot ? slot_axial[1] : slot_axial[0];
+  assign active_point_axial  = group_slot ? slot_point_axial[1] : slot_point_axial[0];
+  assign active_point_stereo = group_slot ? slot_point_stereo[1] : slot_point_stereo[0];
+
+  for (genvar stereo = 0; stereo < 3; stereo++) begin : g_paired
+    logic [7:0][2:0]  point_axial;
+    logic [7:0][13:0] point_stereo;
+    logic [7:0][13:0] axial;
+    logic [2:0]       axial_entry;
+
+    assign point_axial            = active_point_axial[stereo];
+    assign point_stereo           = active_point_stereo[stereo];
+    assign axial                  = active_axial[2 * stereo];
+    assign axial_entry            = point_axial[index[2 * stereo]];
+    assign coordinate[2 * stereo] = axial[axial_entry];
+    assign coordinate[5 + stereo] = point_stereo[index[2 * stereo]];
+  end
+
+  for (genvar layer = 1; layer < 5; layer += 2) begin : g_unpaired
+    logic [7:0][13:0] axial;
+
+    assign axial             = active_axial[layer];
+    assign coordinate[layer] = axial[index[layer]];
   end
 
   always_comb begin

@@ -18,6 +18,7 @@ module fit_array #(
 
   // RESULTS
   output logic [7:0][15:0]                    result,        // A[31:16] of every column
+  output logic                                result_next,   // result_valid of the next cycle
   output logic                                result_valid,  // the accumulators hold a finished combination
   output logic                                busy
 );
@@ -27,9 +28,8 @@ module fit_array #(
   localparam int SLOT_GROUPS  = 2 / MULTS_PER_COLUMN;   // groups served by word 0 from the slot
 
   logic                                  broadcast_valid;
-  logic                                  broadcast_first;
   logic                                  broadcast_last;
-  logic                                  broadcast_slot;
+  logic                                  product_valid;
   logic                                  product_last;
   logic [SELECT_WIDTH-1:0]               select_next;
 
@@ -37,7 +37,7 @@ module fit_array #(
   logic [3:0][SELECT_WIDTH-1:0]           pair_select;
   logic [3:0]                             pair_valid;
   logic [3:0]                             pair_first;
-  logic [3:0][1:0]                        pair_offset_select;
+  logic [3:0]                             pair_slot;
 
   // COEFFICIENT SOURCE
   // Source 0 is the read word, 1 and 2 are the word 0 flops of slot 0 and 1.
@@ -61,27 +61,23 @@ module fit_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_valid <= 1'b0;
-      broadcast_first <= 1'b0;
       broadcast_last  <= 1'b0;
+      product_valid   <= 1'b0;
       product_last    <= 1'b0;
       result_valid    <= 1'b0;
     end else begin
       broadcast_valid <= group_valid;
-      broadcast_first <= group_valid && group == 3'd0;
       broadcast_last  <= group_valid && int'(group) == GROUPS - 1;
+      product_valid   <= broadcast_valid;
       product_last    <= broadcast_last;
       result_valid    <= product_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    broadcast_slot <= group_slot;
-  end
-
   // PER PAIR REGISTERS
-  // Each pair of columns has its own copy of the coordinates, the coefficient
-  // select and the accumulator controls, so that no net fans out to all
-  // sixteen multipliers. The copies are kept through synthesis.
+  // Each pair of columns has its own copy of the coordinates and the
+  // coefficient select, so that no net fans out to all sixteen multipliers.
+  // The copies are kept through synthesis.
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     (* keep *)
     always_ff @(posedge clk) begin
@@ -92,14 +88,16 @@ module fit_array #(
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pair_valid[pair]         <= 1'b0;
-        pair_first[pair]         <= 1'b0;
-        pair_offset_select[pair] <= 2'b00;
+        pair_valid[pair] <= 1'b0;
       end else begin
-        pair_valid[pair]         <= broadcast_valid;
-        pair_first[pair]         <= broadcast_first;
-        pair_offset_select[pair] <= {broadcast_slot, ~broadcast_slot};
+        pair_valid[pair] <= group_valid;
       end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pair_first[pair] <= group == 3'd0;
+      pair_slot[pair]  <= group_slot;
     end
   end
 
@@ -117,18 +115,21 @@ module fit_array #(
 
     fit_column #(.MULTS_PER_COLUMN(MULTS_PER_COLUMN)) u_column (
       .clk                (clk),
+      .rst_n              (rst_n),
       .coordinate         (pair_coordinate[column / 2]),
       .coefficient_select (pair_select[column / 2]),
       .read_coefficient   (read_coefficient),
       .slot_coefficient   (slot_coefficient),
-      .product_valid      (pair_valid[column / 2]),
-      .product_first      (pair_first[column / 2]),
-      .offset_select      (pair_offset_select[column / 2]),
+      .multiply_valid     (pair_valid[column / 2]),
+      .multiply_first     (pair_first[column / 2]),
+      .multiply_slot      (pair_slot[column / 2]),
       .offset             (offset),
       .result             (result[column])
     );
   end
 
-  assign busy = broadcast_valid | pair_valid[0] | result_valid;
+  assign result_next = product_last;
+
+  assign busy = broadcast_valid | product_valid | result_valid;
 
 endmodule

@@ -4,17 +4,18 @@ module fit_column #(
   parameter int SELECT_WIDTH     = 6 / MULTS_PER_COLUMN
 ) (
   input  logic                                clk,
+  input  logic                                rst_n,
 
   // MULTIPLY STAGE
   input  logic [MULTS_PER_COLUMN-1:0][13:0]   coordinate,          // positions, zero-extended below
   input  logic [SELECT_WIDTH-1:0]             coefficient_select,  // one-hot, bit 3t+s picks field t of source s
   input  logic [1:0][11:0]                    read_coefficient,    // this column's fields of the read word
   input  logic [1:0][1:0][11:0]               slot_coefficient,    // the same fields of word 0, per slot
+  input  logic                                multiply_valid,
+  input  logic                                multiply_first,
+  input  logic                                multiply_slot,
 
   // ACCUMULATE STAGE
-  input  logic                                product_valid,
-  input  logic                                product_first,
-  input  logic [1:0]                          offset_select,       // one-hot slot
   input  logic [1:0][23:0]                    offset,              // this column's offset, per slot
   output logic [15:0]                         result
 );
@@ -24,6 +25,9 @@ module fit_column #(
   logic [MULTS_PER_COLUMN-1:0][11:0] coefficient;
   logic [MULTS_PER_COLUMN-1:0][26:0] product;
   logic [MULTS_PER_COLUMN-1:0][31:0] product_extended;
+  logic        product_valid;
+  logic        product_first;
+  logic [1:0]  offset_select;                                     // one-hot slot
   logic [23:0] offset_word;
   logic [31:0] addend;
   logic [31:0] sum;
@@ -51,6 +55,21 @@ module fit_column #(
     end
 
     assign product_extended[lane] = {{5{product[lane][26]}}, product[lane]};
+  end
+
+  // ACCUMULATOR CONTROLS
+  // Every column keeps its own copy, as they sit in the accumulator loop.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      offset_select <= 2'b00;
+    end else begin
+      product_valid <= multiply_valid;
+      product_first <= multiply_first;
+      offset_select <= {multiply_slot, ~multiply_slot};
+    end
   end
 
   // ACCUMULATOR

@@ -11,8 +11,8 @@ module track_output (
   output logic [63:0]   track_data,
 
   // RECORDS
-  input  logic          record_valid,
-  input  logic          record_drop,
+  input  logic          record_done,
+  input  logic          record_pass,
   input  logic [127:0]  record,
 
   // EVENT BOOKKEEPING
@@ -24,10 +24,12 @@ module track_output (
   input  logic [27:0]   marker_event,         // road, axial and stereo event numbers, flags
 
   output logic          credit,
+  output logic          counting,             // a count update is still pending
   output logic          busy
 );
 
   logic [3:0][127:0] entry;
+  logic [127:0]      head;
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [2:0]        count;
@@ -36,6 +38,9 @@ module track_output (
   logic              transfer;
   logic              record_sent;
   logic              buffer_write;
+  logic              entry_write;
+  logic              record_valid;
+  logic              record_drop;
   logic [127:0]      buffer_data;
 
   logic [15:0]       road_count;
@@ -44,6 +49,7 @@ module track_output (
   logic              any_truncated;
   logic              any_cap;
   logic              issued;                 // issue of the previous cycle
+  logic              recorded;               // track record of the previous cycle
   logic [127:0]      event_record;
 
   // END-OF-EVENT RECORD
@@ -53,16 +59,20 @@ module track_output (
                          marker_event[27:4], road_count, track_count};
 
   // EVENT COUNTERS
-  // The combination count takes the issue a cycle late to keep the issue
-  // decision out of its carry chain. The end-of-event record waits for an
-  // empty fit pipeline, so it always sees the count complete.
+  // The counts take the issue and the cut a cycle late, to keep both
+  // decisions out of the carry chains. The end-of-event record waits while
+  // an update is pending, so it always sees the counts complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued <= 1'b0;
+      issued   <= 1'b0;
+      recorded <= 1'b0;
     end else begin
-      issued <= issue;
+      issued   <= issue;
+      recorded <= record_valid;
     end
   end
+
+  assign counting = issued | recorded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,7 +95,7 @@ module track_output (
         any_truncated <= any_truncated | road_done_truncated;
         any_cap       <= any_cap | road_done_cap;
       end
-      if (record_valid && track_count != 16'hFFFF) begin
+      if (recorded && track_count != 16'hFFFF) begin
         track_count <= track_count + 16'd1;
       end
       if (issued) begin
@@ -95,6 +105,12 @@ module track_output (
   end
 
   // BUFFER
+  // A finished record is written to the free entry whether it passes the cut
+  // or not, and only a pass moves the write pointer. This keeps the compare
+  // off the enables of the wide entries.
+  assign record_valid = record_done & record_pass;
+  assign record_drop  = record_done & ~record_pass;
+  assign entry_write  = record_done | marker_done;
   assign buffer_write = record_valid | marker_done;
   assign buffer_data  = marker_done ? event_record : record;
   assign transfer     = track_valid & track_ready;
@@ -102,7 +118,7 @@ module track_output (
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < 4; position++) begin
-      if (buffer_write && write_pointer == 2'(position)) begin
+      if (entry_write && write_pointer == 2'(position)) begin
         entry[position] <= buffer_data;
       end
     end
@@ -130,7 +146,8 @@ module track_output (
 
   assign track_valid = count != 3'd0 && !hold;
   assign track_last  = beat;
-  assign track_data  = beat ? entry[read_pointer][127:64] : entry[read_pointer][63:0];
+  assign head        = entry[read_pointer];
+  assign track_data  = beat ? head[127:64] : head[63:0];
 
   // CREDITS
   // A combination takes a credit when it is issued and returns it when its
