@@ -1,0 +1,8 @@
+source flow/settings.tcl
+source flow/common.tcl
+set mode $::env(MODE)
+set corners slow
+open_stage floorplan
+
+read_constraints $mode
+check_constraints $mode

@@ -1,0 +1,105 @@
+source flow/settings.tcl
+source flow/common.tcl
+open_stage scan
+
+# SUPPLY NETS
+# The SRAM array supply VDDARRAY! shares the core supply.
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $power_net -pin_pattern {^VDD!$}
+add_global_connection -net $power_net -pin_pattern {^VDDARRAY!$}
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# CORE GRID
+# The rails join TopMetal1 through narrow via stacks. Metal5 carries no straps over the
+# rows: there the stacks collide with them and pdngen leaves rail channels unjoined,
+# and Metal5 stays free for signals.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
+  -spacing [expr {$topmetal1_pitch / 2 - $topmetal1_width}] -offset [expr {$topmetal1_pitch / 4}] \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
+  -spacing [expr {$topmetal2_pitch / 2 - $topmetal2_width}] -offset [expr {$topmetal2_pitch / 4}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_columns
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# MACRO GRID
+# The SRAM supply pins run upright on Metal4, so Metal5 stripes cross every macro and
+# join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_metal5_width -pitch $macro_metal5_pitch \
+  -spacing [expr {$macro_metal5_pitch / 2 - $macro_metal5_width}] -offset 1.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# SUPPLY TAPS
+# Each rail enters at five taps on TopMetal2, laid in the die margin along the north
+# and south edges so that no tap crosses a strap of the other rail. A tap joins the
+# TopMetal1 straps of its own rail below it, which run out to the die edge.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set topmetal1 [$tech findLayer TopMetal1]
+set topmetal2 [$tech findLayer TopMetal2]
+set top_via [$tech findVia TopVia2EWNS]
+set tap_height [expr {round($topmetal2_width * $dbu)}]
+set tap_half [expr {round($supply_tap_length * $dbu / 2)}]
+set via_pitch 1960
+set via_inset 950
+
+foreach {name edge fraction} $supply_taps {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set center [expr {[$die xMin] + round($fraction * ([$die xMax] - [$die xMin]))}]
+  set x0 [expr {$center - $tap_half}]
+  set x1 [expr {$center + $tap_half}]
+  if {$edge eq "north"} {
+    set y0 [expr {[$die yMax] - $tap_height}]
+    set y1 [$die yMax]
+  } else {
+    set y0 [$die yMin]
+    set y1 [expr {[$die yMin] + $tap_height}]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $topmetal2 $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $topmetal2 $x0 $y0 $x1 $y1 STRIPE
+  set joined 0
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $topmetal1} continue
+      if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMin] > $y0 || [$shape yMax] < $y1} continue
+      for {set x [expr {[$shape xMin] + $via_inset}]} {$x <= [$shape xMax] - $via_inset} {incr x $via_pitch} {
+        for {set y [expr {$y0 + $via_inset}]} {$y <= $y1 - $via_inset} {incr y $via_pitch} {
+          odb::dbSBox_create $swire $top_via $x $y STRIPE
+        }
+      }
+      incr joined
+    }
+  }
+  if {!$joined} {
+    fail "supply tap $name at the $edge edge meets no TopMetal1 strap of its rail"
+  }
+}
+
+# CHECKS
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -floorplanning
+}
+check_supplies
+
+save_stage pdn

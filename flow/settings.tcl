@@ -1,0 +1,141 @@
+# DESIGN
+set design lemnos_tf
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lemnos_tf"}]
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set report_dir $build_dir/reports
+
+# KIT
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set sram_lefs {}
+foreach master $sram_masters {
+  lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
+# Cell and SRAM views per corner (the SRAM fast view is characterized at -55 C)
+set corners {slow fast}
+set corner_cells(slow) slow_1p08V_125C
+set corner_cells(fast) fast_1p32V_m40C
+set corner_cells(typ) typ_1p20V_25C
+set corner_srams(slow) slow_1p08V_125C
+set corner_srams(fast) fast_1p32V_m55C
+set corner_srams(typ) typ_1p20V_25C
+foreach corner {slow fast typ} {
+  set corner_libs($corner) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_cells($corner).lib]
+  foreach master $sram_masters {
+    lappend corner_libs($corner) $kit_dir/sg13g2_sram/lib/${master}_$corner_srams($corner).lib
+  }
+}
+
+# Kept out of mapping and repair: the platform's list and the antenna diode
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# SYNTHESIS
+set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
+set mults_per_column [expr {[info exists ::env(MULTS_PER_COLUMN)] ? $::env(MULTS_PER_COLUMN) : 2}]
+set synth_period_ps 8695
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 4
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+
+# ABC maps for delay, because its default script gives slower logic on this kit.
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# FLOORPLAN
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 10.0
+set pin_halo 20.0 ;# in front of the SRAM pin edge
+set side_halo 10.0 ;# beside a macro that faces a gap
+set lower_band_share 0.55 ;# of the height left between the macro rows
+set site CoreSite
+set tracks {
+  Metal1 0.48 0.42
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+  TopMetal2 4.0 4.0
+}
+
+# MACROS
+# Rows from north to south: name, orientation, least gap width, macros west to east.
+# Each row has one gap, which takes the width that the macros leave. Orientation R0
+# has the SRAM pins on the south edge, MX on the north.
+set macro_rows {
+  N  R0 120 {A0 P0 gap P1}
+  M1 MX 450 {A1 A2 gap A3 A4}
+  M2 R0 450 {S0 S1 gap K0}
+  S  MX 120 {S2 gap K1 K2}
+}
+# Memory roles: letter, master, instance name pattern
+set macro_roles {
+  A RM_IHPSG13_1P_512x32_c2_bm_bist *axial*u_ram*
+  S RM_IHPSG13_1P_512x32_c2_bm_bist *stereo*u_ram*
+  P RM_IHPSG13_1P_512x64_c2_bm_bist *pattern*u_ram*
+  K RM_IHPSG13_1P_512x64_c2_bm_bist *constant*u_ram*
+}
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_pitch 4.0
+# Port groups: edge, band or gap that they enter, port patterns
+set pin_groups {
+  axial  west  upper   {axial_valid axial_ready axial_data*}
+  road   west  upper   {road_valid road_ready road_data*}
+  stereo west  lower   {stereo_valid stereo_ready stereo_data*}
+  track  east  lower   {track_valid track_ready track_last track_data*}
+  core   north gap     {clk rst_n}
+  ring   north gap     {ring_clk ring_rst_n ring_in_data* ring_in_frame ring_out_data* ring_out_frame}
+  tap    south gap     {tck trst_n tms tdi tdo}
+  scan   south gap     {scan_en test_mode scan_in* scan_out*}
+}
+
+# SCAN
+set scan_chains 8
+
+# POWER GRID
+# Pitches count from one strap of a net to its next; the other net sits halfway.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set macro_metal5_width 2.0
+set macro_metal5_pitch 12.0
+set topmetal1_width 4.0
+set topmetal1_pitch 50.0
+set topmetal2_width 4.5 ;# below 5 um, so the wide-line spacing of TopMetal2 never applies
+set topmetal2_pitch 50.0
+set stack_columns 2 ;# via columns from Metal1 to TopMetal1, to keep Metal2 open
+# Supply taps on TopMetal2 in the die margin: net, edge, centre as a fraction of the die width
+set supply_taps {
+  VDD north 0.1  VSS north 0.3  VDD north 0.5  VSS north 0.7  VDD north 0.9
+  VSS south 0.1  VDD south 0.3  VSS south 0.5  VDD south 0.7  VSS south 0.9
+}
+set supply_tap_length 100.0
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.60
+set crossing_max_density 20 ;# percent, partial blockage over the central crossing
+set setup_margin 0.0
+set repair_timing_after_place 1
+
+# Wire parasitics per um (resistance in kohm, capacitance in pF), as correlated for
+# the kit's OpenROAD platform. Metal1 carries almost no capacitance there on purpose.
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set via_rc {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
+set wire_rc_signal {2.07259E-03 1.73072E-04}
+set wire_rc_clock {2.48603E-03 1.44812E-04}
