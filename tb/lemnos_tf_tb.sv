@@ -262,7 +262,7 @@ module lemnos_tf_tb;
     return 1'b0;
   endfunction
 
-  // CLOCK HELPERS
+  // CLOCK TASKS
   task automatic wait_clk(input int count);
     repeat (count) @(posedge clk);
   endtask
