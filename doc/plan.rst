@@ -269,12 +269,19 @@ Main sizes
   about 450 um, so the core is at least 2,120 um wide.
 - Macro rows take 4 x 191.34 = 765 um of height. The two bands share the rest.
 - Pin-access halos of 20 um run along the 7.3 mm of macro pin edges.
+- The first synthesis gives 0.888 mm2 of standard cells without buffers, and
+  scan flops add 0.137 mm2. At 53% outside the macros and halos the core is
+  2,286.7 x 1,527.1 um and the die 2,306.9 x 1,549.8 um (run placement_1),
+  larger than the 2,150 x 1,430 um first estimated from 0.76 mm2 of cells.
 
 Power grid
 ----------
 
-Metal5 straps run over the rows and across the macros, whose supply pins run
-upright on Metal4. TopMetal1 runs vertically and TopMetal2 horizontally. Each
+Metal5 straps run across the macros, whose supply pins run upright on
+Metal4. The plan also had Metal5 straps over the standard-cell rows. In the
+first runs the grid generator did not finish with them, so the rows join
+TopMetal1 through via stacks for now, and this stays open until the IR-drop
+analysis shows whether they are needed. TopMetal1 runs vertically and TopMetal2 horizontally. Each
 rail enters at five taps on TopMetal2, split between the north and south
 edges. The static drop on each rail must stay within 2% (24 mV) at 1.25 times
 the power-virus power, so the sign-off limit is 1.6% at the workload's own
