@@ -36,9 +36,9 @@ Synthesis gave these counts (Yosys statistics of the mapped netlist).
 The count with one multiplier per column is nearer the planned 33,000, but we
 keep 2. With 1 the bench measures a one-combination road at 30 cycles, over
 the 28-cycle target for every road, and a fit rate of 8.0 cycles per
-combination. Both runs were made with the same RTL. The run at 1 used a later
-synthesis script with fewer ABC buffers, so only the columns without buffers
-compare.
+combination. Both counts come from the same RTL and synthesis script (commit 4fb4bef,
+``make synth MULTS_PER_COLUMN=1`` for the second row). The buffer counts were
+not analysed further, so the columns without buffers are the ones to compare.
 
 Every flip-flop of the kit has a reset pin, so each of the 8,693 flops without
 a reset got its own tie cell. The multipliers (16 of 15 x 12 bits) and the two
