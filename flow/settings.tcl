@@ -106,11 +106,15 @@ set ground_net VSS
 set rail_width 0.44
 set macro_metal5_width 2.0
 set macro_metal5_pitch 12.0
-set topmetal1_width 4.0
+# TopMetal1 carries the current from the edge taps to the middle of the die. At 8 um
+# the mean drop fell by a third on route_2's grid trials (hot_spots_route_2).
+set topmetal1_width 8.0
 set topmetal1_pitch 50.0
 set topmetal2_width 4.5 ;# below 5 um, so the wide-line spacing of TopMetal2 never applies
 set topmetal2_pitch 50.0
-set stack_columns 2 ;# via columns from Metal1 to TopMetal1, to keep Metal2 open
+# Via columns from Metal1 to TopMetal1. Four halve a stack's resistance and the local
+# drop beside strong clock buffers; eight gained little more and take more Metal2 tracks.
+set stack_columns 4
 # Metal5 straps over the rows: a VDD strap every ten rows and a VSS strap halfway, each
 # on a rail of its own net. Below 1.4 um wide, a strap takes single-cut vias (minimum-cut rule).
 set metal5_width 1.2
@@ -172,6 +176,7 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_gate_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
 set clock_standin_buffer sg13g2_buf_1
+set clock_enable_buffer sg13g2_buf_2 ;# one per zone on the enable of a cloned gate
 set clock_gate_leaf_levels 2 ;# below the gates behind the trunk alone
 set clock_register_leaf_levels 1 ;# below the gates behind another gate
 set clock_cluster_reach {80 250} ;# um, largest spread of the loads of a leaf buffer, per level from the sinks up
