@@ -26,12 +26,16 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_iterations $route_repair_iterations
+
+# The chain cut resizes the buffers that it keeps. On global-route parasitics that
+# stopped the stage (GRT-0267, a net of removed buffers with disconnected segments),
+# so it runs on placement parasitics, as the hold repair does.
+estimate_parasitics -placement
 cut_rebuffer_chains
 
 # Hold is repaired on placement parasitics. On global-route parasitics each batch of
 # hold buffers was routed again before the next, and the repair took 90 minutes in
 # route_2. Hold paths are short, so their wires change little between the two.
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations
 
 # Timing repair can resize a driver down or take a buffer out, and in the first routed
