@@ -12,8 +12,11 @@ set_propagated_clock [all_clocks]
 file mkdir $report_dir
 
 # GLOBAL ROUTE
+# Rip-up rounds of the router. The second route of the build of 2635712 ended with
+# 8 cells one track over, beside A3's west edge, after the stock 50 rounds.
+set congestion_iterations 200
 pin_access
-global_route -congestion_report_file $report_dir/global_route_congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -44,7 +47,7 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations
 # here in its callback from detailed_placement, after the chain cut and the hold repair.
 repair_design
 detailed_placement
-global_route -congestion_report_file $report_dir/global_route_congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/global_route_congestion.rpt
 
 # ANTENNAS
 # Diodes go in before the filler cells take the free sites.
