@@ -27,6 +27,21 @@ foreach net [list $power_net $ground_net] {
   check_power_grid -net $net
 }
 
+# NET NAMES
+# The designed clock tree names each buffer and the net that it drives alike. Verilog
+# has one name space for both, so Yosys, Verilator and Icarus refused route_6's netlist.
+# Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} { fail "net ${name}_net exists already" }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "Nets renamed apart from an instance of the same name: $renamed"
+
 # The netlist leaves out the filler cells, which have no function.
 write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/final.v
