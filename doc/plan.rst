@@ -787,11 +787,12 @@ Over the standard-cell rows, a 1.2 um Metal5 strap lies on a VDD rail every ten
 rows and a VSS strap on the VSS rail halfway between, each joined to its rail by
 single-cut stacks every 12.5 um. A strap must lie on a rail of its own net: one
 that covers a rail of the other net blocks that rail's stacks to TopMetal1. The
-rails also join TopMetal1 directly through via stacks of four columns. The straps
+rails also join TopMetal1 directly through via stacks of two columns. The straps
 take about 7% of the Metal5 routing resource over the rows. TopMetal1 runs
 vertically in 8 um straps at a 50 um pitch per net, and TopMetal2 horizontally
-in 4.5 um straps. Run hot_spots_route_2 set the stack columns and the TopMetal1
-width, which were two columns and 4 um up to then. Each rail enters at five taps on TopMetal2, split between the
+in 4.5 um straps. Run hot_spots_route_2 set the TopMetal1 width, which was 4 um up to
+then. Four stack columns halve the local drop in that run's trials, but a build
+with four failed its global route with overflow (run route_7). Each rail enters at five taps on TopMetal2, split between the
 north and south edges. Each tap is centred on the TopMetal1 strap of its rail
 nearest to its place along the edge, which keeps its edges on the 5 nm drawing
 grid. The static drop on each rail must stay within 2% (24 mV) at 1.25 times
@@ -819,24 +820,22 @@ drop at the mean power density follows from the grid:
 
 - A 50 um bin holds 13.2 rows, so 6.6 rails of each net, and each rail has
   one stack to a TopMetal1 strap of its net every 50 um.
-- A stack has four cuts at each of Via1 to Via4 (20 ohm a cut in the kit's
-  technology LEF) and four TopVia1 cuts (4 ohm), so 21 ohm. Route_2 had two
-  columns, so 42 ohm.
+- A stack has two cuts at each of Via1 to Via4 (20 ohm a cut in the kit's
+  technology LEF) and two TopVia1 cuts (4 ohm), so 42 ohm.
 - The mean bin holds 31.5 uW of cell power (run route_2, workload), which
-  is 26 uA, or 4 uA a stack, and 0.09 mV (0.17 mV with two columns). The
-  rail between two stacks adds a few microvolts.
+  is 26 uA, or 4 uA a stack, and 0.17 mV. The rail between two stacks adds
+  a few microvolts.
 
 Run route_2 measures a median local drop of 0.19 mV on VDD and 0.18 mV on
-VSS with two columns, which agrees.
+VSS, which agrees.
 
 A bin is a drop hot spot when, on either rail,
 
 - its drop is above 1.5 times the median bin, which is 1/8 above anything
   the bowl can give, or
 - its local drop is above 5 times the median local drop, which is about
-  0.45 mV with four columns (0.9 mV with two). This is the current of five
-  mean bins through one bin's stacks, or of one clock buffer of 50 uW shared
-  by its two nearest stacks.
+  0.9 mV. This is the current of five mean bins through one bin's stacks,
+  or of one clock buffer of 50 uW shared by its two nearest stacks.
 
 Power density and clock cells per bin are measured beside the drop, as
 causes. A bin is a power hot spot above 4 times the mean cell power of the

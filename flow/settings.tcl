@@ -113,8 +113,9 @@ set topmetal1_pitch 50.0
 set topmetal2_width 4.5 ;# below 5 um, so the wide-line spacing of TopMetal2 never applies
 set topmetal2_pitch 50.0
 # Via columns from Metal1 to TopMetal1. Four halve a stack's resistance and the local
-# drop beside strong clock buffers; eight gained little more and take more Metal2 tracks.
-set stack_columns 4
+# drop beside strong clock buffers (hot_spots_route_2), but the build of 6ef2cd7 with four
+# failed its second global route with overflow beside A3, so two stand for now.
+set stack_columns 2
 # Metal5 straps over the rows: a VDD strap every ten rows and a VSS strap halfway, each
 # on a rail of its own net. Below 1.4 um wide, a strap takes single-cut vias (minimum-cut rule).
 set metal5_width 1.2
