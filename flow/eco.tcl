@@ -38,6 +38,13 @@ if {$mode eq "func"} {
   lset corner_libs(slow) 0 $gate_view
 }
 
+# The macros' input pins have their tightest slew limits in the typical and fast views
+# (0.476 and 0.38 ns against 0.595 ns at slow), and route_6 missed them at typical on
+# six self-test pins. The func session therefore repairs with the typical corner too.
+if {$mode eq "func"} {
+  lappend corners typ
+}
+
 if {$mode eq "clock"} {
   open_stage detail_route
   set constraint_mode func
@@ -491,6 +498,11 @@ if {$mode eq "clock"} {
   proc remove_buffers {args} { bypass_buffers $args }
   source flow/clock_balance.tcl
   balance_clock_tree clk $clock_balance_window
+
+  # The stock tree of ring_clk came out with 0.673 ns of skew at the slow corner in
+  # route_6 (write_data of the ring core late, the node's byte_index early), so its
+  # early branches are padded as well.
+  balance_clock_tree ring_clk $clock_balance_window
   rename remove_buffers {}
   rename remove_buffers_tool remove_buffers
 } elseif {$mode eq "shift"} {
