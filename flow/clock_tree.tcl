@@ -124,9 +124,12 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# A net takes its driver's name with a suffix. Verilog has one name space for cells and
+# nets, and route_6's ECO and clock check read their SPEF back without the clock nets
+# that were named like their drivers, so they timed those wires as unloaded.
 proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  if {$net eq "NULL"} { fail "clock tree: net $name exists already" }
+  set net [odb::dbNet_create $::block ${name}_net]
+  if {$net eq "NULL"} { fail "clock tree: net ${name}_net exists already" }
   $net setSigType CLOCK
   return $net
 }
