@@ -789,10 +789,11 @@ single-cut stacks every 12.5 um. A strap must lie on a rail of its own net: one
 that covers a rail of the other net blocks that rail's stacks to TopMetal1. The
 rails also join TopMetal1 directly through via stacks of two columns. The straps
 take about 7% of the Metal5 routing resource over the rows. TopMetal1 runs
-vertically in 8 um straps at a 50 um pitch per net, and TopMetal2 horizontally
-in 4.5 um straps. Run hot_spots_route_2 set the TopMetal1 width, which was 4 um up to
-then. Four stack columns halve the local drop in that run's trials, but a build
-with four failed its global route with overflow (run route_7). Each rail enters at five taps on TopMetal2, split between the
+vertically in 4 um straps at a 50 um pitch per net, and TopMetal2 horizontally
+in 4.5 um straps. The trials of run hot_spots_route_2 lowered the drop with
+8 um TopMetal1 straps and stacks of four columns, but builds with them ran into
+global-route overflow (run route_7), and route_6 shows no drop hot spot without
+them. Each rail enters at five taps on TopMetal2, split between the
 north and south edges. Each tap is centred on the TopMetal1 strap of its rail
 nearest to its place along the edge, which keeps its edges on the 5 nm drawing
 grid. The static drop on each rail must stay within 2% (24 mV) at 1.25 times

@@ -107,15 +107,14 @@ set rail_width 0.44
 set macro_metal5_width 2.0
 set macro_metal5_pitch 12.0
 # TopMetal1 carries the current from the edge taps to the middle of the die. At 8 um
-# the mean drop fell by a third on route_2's grid trials (hot_spots_route_2).
-set topmetal1_width 8.0
+# the mean drop fell by a third on route_2's grid trials (hot_spots_route_2), but the
+# builds of route_7 with 8 um straps ran into global-route overflow, and route_6 at
+# 4 um shows no drop hot spot, so the straps stay at 4 um.
+set topmetal1_width 4.0
 set topmetal1_pitch 50.0
 set topmetal2_width 4.5 ;# below 5 um, so the wide-line spacing of TopMetal2 never applies
 set topmetal2_pitch 50.0
-# Via columns from Metal1 to TopMetal1. Four halve a stack's resistance and the local
-# drop beside strong clock buffers (hot_spots_route_2), but the build of 6ef2cd7 with four
-# failed its second global route with overflow beside A3, so two stand for now.
-set stack_columns 2
+set stack_columns 2 ;# via columns from Metal1 to TopMetal1, to keep Metal2 open
 # Metal5 straps over the rows: a VDD strap every ten rows and a VSS strap halfway, each
 # on a rail of its own net. Below 1.4 um wide, a strap takes single-cut vias (minimum-cut rule).
 set metal5_width 1.2

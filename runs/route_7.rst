@@ -62,15 +62,28 @@ The build stopped in the global route stage three times:
   were left over, two of them with no capacity at all, at x = 1,512 to
   1,526 um and y = 1,346 to 1,361 um, on ``mem_write_data[18]`` at P1's pin edge.
 
-Route_6, with two stack columns and the same 50 rounds, routed without
-overflow, and the four-column stacks take one or two more tracks on Metal2 to
-Metal5 at every rail under each TopMetal1 strap (hot_spots_route_2 expected
-this). Commit 9c6ec02 returns the stacks to two columns and keeps the 8 um
-TopMetal1 straps, which cost no signal track.
+Route_6, with two stack columns, 4 um TopMetal1 straps and the same 50
+rounds, routed without overflow. The four-column stacks take one or two more
+tracks on Metal2 to Metal5 at every rail under each TopMetal1 strap
+(hot_spots_route_2 expected this), so commit 9c6ec02 returned them to two
+columns and kept the 8 um straps. A build of 9c6ec02 from a clean checkout at
+6 threads gave -0.29 ns (TNS -8.1 ns) at detailed placement, after cutting 299
+cells in 66 rebuffer chains, and -3.33 ns (TNS -591 ns) at the clock tree
+stage. Its first global route, which had been clean in every earlier build,
+was still ripping up after 24 minutes and had taken the non-default rule off
+``clknet_0__37854_``. We stopped it there to free the cores for the release
+ECO.
+
+So the overflow does not come from the stacks alone. The 8 um TopMetal1
+straps are the main suspect, since their via arrays to Metal5 are twice as
+wide, and the zone enable nets and the size lookup are the others. The main
+line returns the grid to route_6's settings: route_6 shows no drop hot spot
+with them.
 
 Not run
 -------
 
-No build of these changes has been routed in detail. The setup repair of
-route_7's global route ended 0.2 ns better than route_6's, but the stage did
-not finish, so its final figures are not known.
+No build of these changes has been routed in detail, and no build has told
+the three suspects of the overflow apart. The setup repair of route_7's global
+route ended 0.2 ns better than route_6's, but the stage did not finish, so its
+final figures are not known.
