@@ -163,9 +163,11 @@ in the south row. The typical and fast corners pass.
 
 The same check on the first netlist read 1.578 ns and 0.388 ns and passed
 ``clk``. That figure was wrong: it read the SPEF back without the clock nets
-named like their drivers, so those wires timed unloaded. The check did not
-fail on the missing parasitics, which is a weakness of our script, and
-sign-off's ``parasitics`` check did (3,141 nets). The ECO read its own
+named like their drivers, so those wires timed unloaded. Sign-off's
+``parasitics`` check found those nets without parasitics (3,141 nets), but
+the guard of our check against clock nets without parasitics did not
+trigger. We have not yet traced why, and list it as a weakness of the
+check. The ECO read its own
 extraction the same way, so its clock balance (``clk`` at 1.19 to 1.58 ns in
 its log) and its repairs worked on unloaded clock wires. Commit c470f32 renames
 the nets at the start of the ECO, and the tree script names them apart from
