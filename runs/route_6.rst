@@ -237,6 +237,45 @@ buffers with 768 writes each, 8 fit columns busy 18,432 cycles in 3 stretches.
 
 .. image:: route_6_layout.png
 
+Release runs
+------------
+
+The release commit 9598492 is 31f2778 with the final stage of eedafef, the
+pending list of this run and its figures in the recorded table. Its stage keys
+equal those of this build, so both runs below read route_6's database::
+
+   signoff run signoff/lemnos_tf.toml -j 8
+   SIGNOFF OPEN lemnos_tf (not signed off): 27 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+   signoff run signoff/lemnos_tf.toml --release -j 6
+   FAIL  electrical   15 of 28 items passed
+   FAIL  slack        54 of 60 items passed
+   SIGNOFF FAIL lemnos_tf (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+ECO 2
+-----
+
+The ECO and the stages after it ran again on route_6's routed database with
+the scripts of c470f32, which rename the colliding nets before the first
+extraction, balance ``ring_clk`` and repair with the typical corner loaded.
+A first rerun with 2cc13b2 alone was stopped in its func session once the
+naming fault was found. The ECO's own figures, on its extraction::
+
+   Nets renamed apart from an instance of the same name: 3453
+   Clock clk: 9490 sinks, latest arrival 2.173 ns, earliest 1.639, median 1.973
+   Clock clk: planned range 1.789 to 2.205 ns
+   Clock ring_clk: 442 sinks, latest arrival 1.670 ns, earliest 1.016, median 1.482
+   Clock ring_clk: planned range 1.292 to 1.670 ns
+   ECO after, func, slow: setup -1.943 ns, hold 0.092 ns, slew 51, capacitance 1, fanout 5
+   ECO after, func, fast: setup 2.877 ns, hold -0.030 ns, slew 4, capacitance 0, fanout 5
+   ECO after, func, typ: setup 1.898 ns, hold 0.014 ns, slew 8, capacitance 0, fanout 5
+
+With the clock nets loaded, the ECO reads -1.94 ns where the first ECO read
+-1.60 ns on unloaded clock wires, so the first ECO's figures were optimistic.
+The balance planned both clocks within 0.42 ns. Its final stage, views,
+sign-off run and own checks did not finish within the session, so no sign-off
+figure of ECO 2 is recorded here.
+
 Not run
 -------
 
