@@ -9,10 +9,12 @@ word formats and register behaviour are in the interface specification
 (document "Lemnos-TF interface specification"), and the structure in the plan
 (document "Lemnos-TF plan").
 
-Every figure below comes from run route_2 (flow of commit b361ce0, RTL of
-db3fd56), either from its own reports or from views written from its final
-database, and each table says which. route_2 is not signed off, so these
-figures will change with the next run (see Open misses).
+Every figure below comes from run route_6, the build of release 1.0, either
+from its own reports or from views written from its final database, and each
+table says which. Its stages up to the ECO were built from a clean checkout
+of 31f2778 (RTL of 25a1f96), and its final stage by the script of eedafef.
+route_6 is not signed off, so these figures will change with the next run
+(see Open misses).
 
 Hand-off views
 --------------
@@ -37,12 +39,14 @@ Hand-off views
      - parasitics, one per corner
    * - ``lemnos_tf_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - constraints of each mode as read on the built tree
-   * - IR map per rail
-     - not yet written
+   * - ``ir_VDD.png``, ``ir_VSS.png``
+     - static drop map of each rail at the power-virus workload, typical corner
+   * - ``ir_bins.csv``
+     - drop, cell power and clock cells per 50 um bin
 
-The power-virus IR map per rail joins the stage through the make variable
-``VIEWS_IR_MAP``, which names the target that writes it. Until that target
-exists, the stage log says that no map was written.
+The stage writes the IR maps through ``make ir_maps`` (the target that the
+make variable ``VIEWS_IR_MAP`` names), from the same analysis that
+``check_ir`` reads.
 
 Outline and orientation
 -----------------------
@@ -61,7 +65,7 @@ west and east edges and on Metal4 on the north and south edges, 4.2 um
 (Metal3) or 4.32 um (Metal4) from the next. Within a group the pins follow the
 order of the table's port list with bus bits from bit 0 upwards, towards
 increasing coordinates. Positions are the pin centres, measured on the LEF
-abstract of route_2's final database.
+abstract of route_6's final database.
 
 .. list-table::
    :header-rows: 1
@@ -139,16 +143,19 @@ Each rail enters at five taps on TopMetal2, 100 um long along the edge and
 
 Inside the block, TopMetal1 straps 4.0 um wide run the full height and
 TopMetal2 straps 4.5 um wide run nearly the full width. On both layers the
-two nets alternate every 25 um. The rows join TopMetal1 through via stacks,
-and the macros take Metal5 straps.
+two nets alternate every 25 um. The rows join TopMetal1 through via stacks
+and through 1.2 um Metal5 straps, one per net every ten rows, and the macros
+take Metal5 straps of their own.
 
 The chip's grid must join every one of the ten taps with TopMetal2 of its own
 net over the tap's full length. Sign-off placed an ideal source on each tap
-and read a worst static drop of 4.49 mV (0.374%) at the workload's 30.2 mW
-(typical corner), against the specification's 1.6%, and ``check_ir_bist``
-read 2.85 mV for the self-test run (both run route_2). The drop from the
-chip's pads to the taps adds to these figures. At the workload each rail
-carries about 25 mA, or 5 mA a tap if the taps share it evenly.
+and read a worst static drop of 3.60 mV (0.300%) on ``VDD`` and 3.52 mV on
+``VSS`` at the workload's 27.1 mW (typical corner), against the
+specification's 1.6%. At 1.25 times that power ``check_ir`` read 4.55 mV
+(0.379%) and found no drop hot spot among the 850 bins of 50 um, and
+``check_ir_bist`` read 1.29 mV for the self-test run (all run route_6). The
+drop from the chip's pads to the taps adds to these figures. At the workload
+each rail carries about 23 mA, or 4.5 mA a tap if the taps share it evenly.
 
 Keep-outs
 ---------
@@ -178,28 +185,29 @@ Clocks
      - mean arrival at the registers, slow (ns)
    * - ``clk``
      - 8.695 / 40
-     - 4.31 / 2.84 / 1.97
-     - 0.92 / 0.59 / 0.43
-     - 3.68
+     - 2.32 / 1.48 / 0.98
+     - 0.66 / 0.42 / 0.27
+     - 1.84
    * - ``ring_clk``
      - 40 / 40
-     - 1.24 / 0.82 / 0.57
-     - 0.11 / 0.09 / 0.08
-     - 1.12
+     - 1.70 / 1.08 / 0.72
+     - 0.67 / 0.43 / 0.30
+     - 1.28
    * - ``tck``
      - 40 / 40
      - 0.95 / 0.62 / 0.42
-     - 0.14 / 0.09 / 0.06
-     - 0.83
+     - 0.15 / 0.10 / 0.07
+     - 0.80
 
-Insertion and skew are route_2's figures from ``check_clocks``, over every
-sink including the macros' clock pins, on route_2's own parasitics
-(resistance scaled by corner, capacitance nominal). The ``clk`` figures at the
-slow corner are over the specification's 3.0 ns and 0.6 ns. The mean arrivals
-are sign-off's for route_2. The timing models carry the timer's minimum and
-maximum clock tree paths of each clock (``clk`` 3.06 to 4.05 ns at slow, 1.95
-to 2.57 ns at typical, 1.28 to 1.71 ns at fast), and the chip's tree should
-balance its own registers against them.
+Insertion and skew are route_6's figures from ``check_clocks``, over every
+sink including the macros' clock pins, on the corner parasitics of the views
+(resistance and capacitance scaled by corner). Every insertion is within the
+specification's 3.0 ns, but the ``clk`` and ``ring_clk`` skews at the slow
+corner are over its 0.6 ns. The mean arrivals are sign-off's for route_6. The
+timing models carry the timer's minimum and maximum clock tree paths of each
+clock (``clk`` 1.49 to 2.15 ns at slow, 0.94 to 1.37 ns at typical, 0.63 to
+0.91 ns at fast), and the chip's tree should balance its own registers against
+them.
 
 The three clocks are asynchronous to each other. Every crossing inside the
 block is a handshake or a two-stage synchronizer, so the chip needs no phase
@@ -305,7 +313,7 @@ both are held low.
      - last flop
    * - 0 to 5
      - ``clk``
-     - 1,492, 1,492, 1,493, 1,492, 1,492, 1,493
+     - 1,577, 1,577, 1,578, 1,577, 1,577, 1,578
      - core registers
    * - 6
      - ``ring_clk``
@@ -316,7 +324,7 @@ both are held low.
      - 66
      - ``tdo`` register, falling edge
 
-Lengths are from route_2's scan chain report (9,462 flops), and the scan
+Lengths are from route_6's scan chain report (9,972 flops), and the scan
 shift simulation of its final netlist shifts each chain by exactly that
 length. Every clock gate and scan flop takes ``scan_en`` as its test enable.
 
@@ -353,7 +361,7 @@ Memory self-test
 The self-test runs March C- on all 13 macros, one macro of each floorplan row
 at a time, in four groups. A run takes 4 x 5,120 = 20,480 ``clk`` cycles plus
 a few cycles per group, about 178 us at 8.695 ns. In the ``mbist`` bench case
-on route_2's final netlist, the status read busy 20,469 cycles and done 20,566
+on route_6's final netlist, the status read busy 20,469 cycles and done 20,566
 cycles after the start (the status is polled, so the end lies between).
 
 1. Set ``CONTROL.pause`` over the ring and wait for ``STATUS.drained``. A run
@@ -467,21 +475,21 @@ second set of rules, which has a nominal, a maximum and a minimum file.
 Against its nominal file, the wire resistance of Metal2 to Metal5 is 17%
 higher and lower, and on route_2's layout the total ground capacitance is 14%
 higher and lower and the coupling capacitance 11% higher and 10% lower
-(``flow/view_rc_factors.py`` recomputes them from a routed database). The
-resistance factor reaches the via cuts too, although the kit gives them no
-corner. Sign-off's own parasitics of route_2 scale the capacitance alone, by
-1.12 and 0.88, so the slow views are somewhat slower and the fast views
-somewhat faster than sign-off's timing.
+(``flow/view_rc_factors.py`` recomputes them from a routed database, which was
+not done again for route_6). The resistance factor reaches the via cuts too,
+although the kit gives them no corner. Sign-off's own parasitics of route_6
+scale the capacitance alone, by 1.12 and 0.88, so the slow views are somewhat
+slower and the fast views somewhat faster than sign-off's timing.
 
 ``check_timing_model`` reads each model against the final database at the
 same corner, with the same SPEF and constraints, and fails beyond 10 ps.
 Setup and hold come from the slack of each input against every register it
 reaches, and clock-to-output from the latest arrival at each output.
 
-On the views written from route_2's final database, each of the three models
-has 442 setup, hold and clock-to-output arcs, and they lie within 0.4 ps (slow),
-0.3 ps (typical) and 0.2 ps (fast) of the database. The worst arc of each
-group, counted from the block's clock pin:
+On the views written from route_6's final database, each of the three models
+has 442 setup, hold and clock-to-output arcs, and they lie within 0.5 ps
+(slow), 0.3 ps (typical) and 0.2 ps (fast) of the database. The worst arc of
+each group, counted from the block's clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -493,72 +501,72 @@ group, counted from the block's clock pin:
      - clock-to-output, slow / typ / fast (ns)
    * - ``axial_valid``, ``axial_data``, ``stereo_valid``, ``stereo_data``
      - ``clk``
-     - -0.76 / -0.49 / -0.31
-     - 2.77 / 1.67 / 1.04
+     - 0.34 / 0.19 / 0.11
+     - 1.03 / 0.66 / 0.44
      -
    * - ``axial_ready``, ``stereo_ready``
      - ``clk``
      -
      -
-     - 6.57 / 4.02 / 2.60
+     - 4.51 / 2.79 / 1.78
    * - ``road_valid``, ``road_data``
      - ``clk``
-     - -1.62 / -1.03 / -0.67
-     - 2.82 / 1.76 / 1.20
+     - -0.13 / -0.15 / -0.12
+     - 1.52 / 0.97 / 0.64
      -
    * - ``road_ready``
      - ``clk``
      -
      -
-     - 6.26 / 3.80 / 2.42
+     - 4.92 / 2.93 / 1.83
    * - ``track_ready``
      - ``clk``
-     - -1.13 / -0.72 / -0.51
-     - 3.03 / 1.89 / 1.27
+     - 0.69 / 0.38 / 0.22
+     - 1.02 / 0.64 / 0.44
      -
    * - ``track_valid``, ``track_last``, ``track_data``
      - ``clk``
      -
      -
-     - 7.61 / 4.69 / 3.03
+     - 5.77 / 3.52 / 2.22
    * - ``ring_in_data``, ``ring_in_frame``
      - ``ring_clk``
-     - 0.00 / -0.02 / -0.04
-     - 0.18 / 0.13 / 0.10
+     - -0.03 / -0.04 / -0.06
+     - 0.28 / 0.19 / 0.14
      -
    * - ``ring_out_data``, ``ring_out_frame``
      - ``ring_clk``
      -
      -
-     - 2.08 / 1.24 / 0.79
+     - 2.03 / 1.28 / 0.88
    * - ``tms``, ``tdi``
      - ``tck``
-     - 0.47 / 0.27 / 0.16
-     - 0.24 / 0.16 / 0.13
+     - 0.86 / 0.51 / 0.31
+     - 0.19 / 0.15 / 0.11
      -
    * - ``tdo``, from the falling edge
      - ``tck``
      -
      -
-     - 1.32 / 0.83 / 0.55
+     - 1.38 / 0.87 / 0.58
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk``
      -
-     - 3.27 / 2.04 / 1.34
-     - 4.92 / 3.03 / 1.95
+     - 1.48 / 0.94 / 0.63
+     - 3.32 / 2.06 / 1.33
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``ring_clk``
      -
-     - 0.47 / 0.29 / 0.20
-     - 2.36 / 1.46 / 0.95
+     - 0.91 / 0.59 / 0.41
+     - 2.31 / 1.44 / 0.96
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``tck``
      -
-     - -0.05 / -0.01 / 0.00
-     - 1.32 / 0.84 / 0.56
+     - -0.12 / -0.05 / -0.02
+     - 1.38 / 0.87 / 0.58
    * - ``rst_n``, ``ring_rst_n``, ``trst_n``
      - own clock
-     - -2.72, -0.76, -0.50 at slow
+     - -1.03, -0.84, -0.50 at slow
      -
      -
 
@@ -572,8 +580,8 @@ Before using the models, note that:
   uncertainty.
 - Each output has its latest clock-to-output only, so hold at the chip uses
   that late figure. The earliest output arrivals must be checked separately.
-  From ``clk`` they are 4.13 ns at slow and 1.71 ns at fast, from ``ring_clk``
-  1.26 and 0.55 ns, and from ``tck`` 1.29 and 0.54 ns.
+  From ``clk`` they are 2.38 ns at slow and 0.99 ns at fast, from ``ring_clk``
+  1.70 and 0.71 ns, and from ``tck`` 1.34 and 0.56 ns.
 - Setup of ``scan_in`` and ``scan_out`` is cut in ``func``, so these ports
   have hold and clock-to-output arcs only.
 - The setup arcs of ``rst_n``, ``ring_rst_n`` and ``trst_n`` come from the
@@ -583,43 +591,39 @@ Before using the models, note that:
 - ``rst_n`` has combinational arcs to the three input readies and
   ``track_valid``, which the raw reset drops at once.
 - The block's own register-to-register paths are not in the model, and
-  route_2 misses them (see Open misses).
+  route_6 misses some of them (see Open misses).
 - The fast SRAM view is characterized at -55 C, while the cells' fast view
   is at -40 C. There is no SRAM view at -40 C.
 
 Open misses
 -----------
 
-Each miss below is open in route_2 and listed among the sign-off's open items
-with its figure.
+Each miss below is open in route_6, as its sign-off run and ``check_clocks``
+report it. Routing, the kit's DRC, LVS and the antenna check are clean.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - route_2 figure
+     - route_6 figure
    * - setup, ``func`` and ``bist``, slow corner
-     - -2.61 ns on 178 endpoints, a fit column's coefficient select to its
-       product through 34 rebuffer cells
-   * - hold
-     - -0.26 ns at slow and -0.006 ns at fast on scan data pins; in ``shift``
-       -0.23 ns at fast on ``scan_en`` (174 endpoints)
-   * - recovery in ``shift``
-     - -0.15 ns on the reset bypass
+     - -1.49 ns on 196 endpoints (-53.6 ns in all), worst from a stereo
+       buffer's read data register to its scan's ``scanning`` flag
+   * - setup, ``shift``, slow corner
+     - -0.34 ns from ``scan_en`` to the scan enable of the ``tdo`` register
+   * - hold, fast corner
+     - -0.003 ns on one scan data pin, a pattern macro's read data register,
+       in every mode
    * - slew and capacitance
-     - 30 pins over the slew limit at slow (worst 2.77 ns), 46 over
-       capacitance (worst 424 fF against 300 fF)
-   * - clock-pin slew at typical
-     - 586 ps against 150 ps on 57 pins
-   * - ``clk`` insertion and skew
-     - 4.31 ns and 0.92 ns at slow against 3.0 ns and 0.6 ns
-   * - router check
-     - 15,259 minimum-area markers on Metal2, 3,034 on Metal3, 1,036 on
-       Metal4, one NS_Metal on Metal2 (net7082)
-   * - kit DRC
-     - 2 Metal2 width markers (M2.a) at 1,475.95, 216.05 um on net7082
+     - 25 pins over the slew limit at slow (worst 4.41 ns against 2.51 ns)
+       and 2 over capacitance (worst 325 fF against 300 fF), 6 macro pins
+       over the typical limit of 0.476 ns (worst 0.757 ns) and 3 over the
+       fast limit of 0.38 ns (worst 0.614 ns)
+   * - port buffers
+     - 29 ports reach logic with no buffer next to the pin
+   * - ``clk`` and ``ring_clk`` skew
+     - 0.66 ns and 0.67 ns at slow against 0.6 ns
    * - cell count
-     - 57,426 standard cells without buffers at synthesis with the stereo
-       search, against about 33,000 planned
-   * - Metal5 straps over the rows
-     - not in the flow; a trial grid did not change the IR estimate
+     - 57,745 standard cells at synthesis, against about 33,000 in the
+       requirements (the plan, section Cell count, revises the estimate to
+       about 58,000)

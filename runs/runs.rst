@@ -192,3 +192,21 @@ extracted parasitics, are in the record of each run that reached them.
      -
      -
      - 57,728 cells at synthesis (not adopted)
+   * - `route_6 <route_6.rst>`_
+     - 31f2778, final stage of eedafef
+     - sign-off
+     - -1.49 / -1.49 / -0.34 sign-off, extracted (-1.68 func at global route)
+     - -53.6 sign-off
+     - -0.003 fast, one scan data pin (sign-off)
+     - 0
+     - 0 (kit deck), LVS clean
+     - 2.69 with the macros (77%)
+   * - `route_7 <route_7.rst>`_
+     - c2a7fd0, 2635712, 6ef2cd7
+     - global route, stopped by GRT-0267, then twice by GRT-0116
+     - -1.94 func after the global route's setup repair (route_6 -2.14)
+     - -659.5 at that point
+     - not reached
+     - 8 cells, then 3 cells one track over
+     - not run
+     - not reached

@@ -8,95 +8,85 @@ linearized fit, and sends the tracks that pass a chi-square cut. It is one flat
 block in IHP SG13G2 with 13 SRAM macros and a 115 MHz core clock at the slow
 corner.
 
-<img src="runs/route_5_layout.png" width="360" alt="global-routed layout of route_5">
+<img src="runs/route_6_layout.png" width="360" alt="routed layout of route_6">
 
-The design is **not signed off**. The last full sign-off run, route_2 (flow of
-commit b361ce0, RTL of db3fd56), ended in SIGNOFF FAIL with 21 checks passed.
-Since then the flow and the RTL have changed, and three runs have stopped at
-global routing, because setup there was far from met:
-
-- route_3 (flow and RTL of 9bd6c03, before the window edges): the stock
-  clock tree.
-- route_4 (flow of a4d1109 on route_3's placement): the designed clock tree.
-- route_5 (flow and RTL of 1c3ce29): the current RTL and flow from synthesis
-  to global routing. The commits after it change only the hold exceptions of
-  `scan_en` in mode `shift`, the flow's constraint check, a file of synthesis
-  inputs shared with the unit breakdown (same synthesis statistics) and the
-  documents.
-
-No database of the current flow has been routed in detail, extracted or
-signed off. The picture is route_5 after global routing.
+This is release 1.0 of the block, and it is **not signed off**. Its figures
+come from run route_6, built from a clean checkout of commit 31f2778 up to
+the ECO, with the final stage of commit eedafef. The release commit has the same stage keys, so `make
+signoff` from its checkout rebuilds exactly that design. Sign-off of route_6
+ends in SIGNOFF OPEN: 27 checks pass, routing, DRC, LVS, antennas,
+clocks, IR drop, power and the gate-level memory self-test among them, and
+setup and electrical are open, each listed in `signoff/pending`. The release
+run (`signoff run --release`) fails on the same two checks, since the release
+bars leave nothing open. The project's clock check fails on skew. The picture is route_6 after routing.
 
 ## Targets
 
-The sign-off figures are route_2's, the last run that reached them. Later
-figures name their run or check. "Open" marks a target that is missed or not
-yet measured on the current flow.
+Measured figures are route_6's unless the row names another source.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| fit rate, saturated event | 4.0 cycles per combination | 4.000 | bench run workload, current RTL | met |
-| road latency, one combination | 28 cycles | 26 (0 to 4 clusters ahead), 28 (full superstrips) | bench runs latency and latency_full, current RTL | met |
-| bench, 12 runs on RTL | all pass | all pass | `make bench`, current RTL | met |
-| bench, synthesized and final netlists | all pass | all pass | sign-off gatesim, route_2 | met on route_2 |
-| coverage, lines and branches | 90% | 100% / 100% | `make bench`, current RTL | met |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `make bench`, current RTL | met |
-| die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan, route_3 on | met |
-| placed setup slack, func and bist | -0.43 ns | -0.201 ns | run route_5 | met |
-| setup, func and bist, slow corner | 0 ns | -2.61 ns sign-off (route_2); -1.68 ns at global route, -1.30 ns on placement parasitics (route_5) | sign-off slack, runs route_2, route_5 | open |
-| hold, func, slow / fast corner | 0 ns | -0.26 / -0.006 ns (route_2); -0.15 ns slow at global route (route_5) | sign-off slack, run route_5 | open |
-| shift, setup / hold | 0 ns | -0.35 / -0.23 ns (route_2, `scan_en` now timed per clock) | sign-off slack | open |
-| insertion delay, `clk`, slow corner | 3.0 ns | 4.31 ns (route_2); 2.38 ns on the check's placement estimate (route_5, global route) | `check_clocks` | open until extracted |
-| skew, `clk`, slow corner | 0.6 ns | 0.92 ns (route_2); 0.499 ns on the check's placement estimate (route_5, global route; `ring_clk` 0.567 ns) | `check_clocks` | open until extracted |
-| clock-pin slew at typical | 150 ps | 586 ps on 57 pins (route_2); 46 ps on placement parasitics (designed tree) | sign-off clocks, run clock_tree_3 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 30 slew and 46 capacitance pins over (route_2); 5 and 3 in the new ECO's trial | sign-off electrical, run eco_gap | open |
-| static IR drop per rail at 1.25 times the power virus | 24 mV | 5.31 mV VDD, 5.60 mV VSS (route_2, own analysis at 30.5 mW) | `check_ir` | met on route_2 |
-| static IR drop at workload power, sign-off | 1.6% | 0.374% (4.49 mV), 30.2 mW | sign-off ir, power, route_2 | met on route_2 |
-| hot spots in grid and clock tree | cleared | 19 drop and 32 clock-cell bins of 850 (route_2) | `check_ir`, run hot_spots_route_2 | open |
-| workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation`, route_2 netlist | met |
-| static IR drop of the self-test run | reported | 0.197% (2.36 mV, VSS), kit layer resistances | `check_ir_bist`, route_2 | reported |
-| idle power against workload power | 15% | 13.3% (3.57 of 26.77 mW, standard cells, typical, route_2; designed tree not yet measured) | `check_power` | met on route_2 |
-| memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist, route_2 | met on route_2 |
-| scan shift through all 8 chains | passes | passes, 9,462 flops | `check_scan`, route_2 | met on route_2 |
-| no control output unknown after reset | passes | passes | `check_reset`, route_2 | met on route_2 |
-| TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2`, route_2 | met |
-| clock-domain crossings | every one listed | 13 of 13 | sign-off crossings, route_2 | met |
-| antennas | clean | clean | sign-off antenna, route_2 | met on route_2 |
-| router checks | clean | 19,329 Min_Area markers, one NS_Metal (route_2), traced to the ECO's extraction and fixed in the flow | sign-off routing, run routing_markers | open |
-| DRC, LVS (kit decks) | clean | 2 DRC markers (M2.a) at the same spot, LVS clean (route_2) | sign-off drc, lvs | open |
-| hand-off views | built and checked | LEF and timing models checked on route_2's views (within 0.4 ps) | `make views`, `check_lef`, `check_timing_model` | met on route_2 |
-| standard cells at synthesis, without buffers | about 33,000 (requirements); about 58,000 (corrected plan) | 57,736 | synthesis, current RTL (run rtl_window_edges) | over the requirements |
+| fit rate, saturated event | 4.0 cycles per combination | 4.000 | bench run workload | met |
+| road latency, one combination | 28 cycles | 26 (0 to 4 clusters ahead), 28 (full superstrips) | bench runs latency and latency_full | met |
+| bench on RTL, synthesized and final netlists | all pass | 17 of 17 runs on RTL, 24 of 24 gate-level runs | sign-off bench and gatesim | met |
+| coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
+| die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
+| placed setup slack, func and bist | -0.43 ns | -0.20 ns | detailed placement | met |
+| setup, func and bist, slow corner | 0 ns | -1.49 ns, 196 endpoints, TNS -53.6 ns (route_2: -2.61 ns) | sign-off slack | open |
+| hold, every mode, slow and fast | 0 ns | slow passes; -0.003 ns at fast on one scan data pin (route_2: -0.26 / -0.006 ns) | sign-off slack | open |
+| shift setup and recovery | 0 ns | setup -0.335 ns on `scan_en` to the `tdo` register; hold and recovery pass (route_2: hold -0.23 ns, recovery -0.15 ns) | sign-off slack | open |
+| insertion delay, every clock, mode and corner | 3.0 ns | 2.32 ns (`clk`, slow), 1.70 ns (`ring_clk`); route_2: 4.31 ns | `check_clocks` | met |
+| skew, every clock, mode and corner | 0.6 ns | 0.655 ns (`clk`) and 0.673 ns (`ring_clk`) at slow, within the limit at typical and fast (route_2: 0.92 ns) | `check_clocks` | open |
+| clock-pin slew | 150 ps at typical | within the limit on every clock pin | sign-off clocks | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 25 slew and 2 capacitance pins over at slow (worst 4.41 ns, 325 fF), 6 macro pins over the typical slew limit and 3 over the fast one | sign-off electrical | open |
+| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.55 mV VDD, 4.46 mV VSS at 34.3 mW (27.44 mW workload) | `check_ir` | met |
+| static IR drop at workload power, sign-off | 1.6% | 0.300% (3.60 mV) VDD, 0.293% VSS at 27.14 mW | sign-off ir | met |
+| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 17 power and 49 clock-crowded bins at the zone taps, with no drop hot spot | `check_ir` | met |
+| workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` | met |
+| static IR drop of the self-test run | reported | 1.29 mV (0.107%), VSS | `check_ir_bist` | reported |
+| idle power against workload power | 15% | 13.24% (3.14 of 23.70 mW, standard cells, typical) | `check_power` | met |
+| memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
+| scan shift through all 8 chains | passes | passes, 9,972 flops | `check_scan` | met |
+| no control output unknown after reset | passes | passes | `check_reset` | met |
+| TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
+| clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
+| routing, antennas | clean | 0 opens, 0 shorts, 0 router violations, 0 antenna nets | sign-off routing, antenna | met |
+| DRC, LVS (kit decks) | clean | 0 markers of 590 rules, LVS clean | sign-off drc, lvs | met |
+| hand-off views | built and checked | LEF checked, timing models within 0.5 ps of the database | `make views`, `check_lef`, `check_timing_model` | met |
+| standard cells at synthesis, without buffers | about 33,000 (requirements); about 58,000 (corrected plan) | 57,745 | synthesis | over the requirements |
 
 ## Closed and open
 
 Closed: the specification and review table with the clock tree review, the
 reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
-self-checking bench with full coverage and mutants, which now fails by itself
-on a latency over 28 cycles or a fit rate over 4.0, the constraints of the
-three modes with every crossing listed and `scan_en` timed per clock, placed
-timing within 5% of the period, the fixed outline, the Metal5 row straps, the
-designed clock tree within its insertion limit on placement estimates, the
-power-virus IR check per rail at 1.25 times with its maps, the cause of
-route_2's router and DRC markers, the hand-off views with per-corner
-resistance and capacitance and their checks, and the integration notes.
+self-checking bench with full coverage and mutants, which fails by itself on
+a latency over 28 cycles or a fit rate over 4.0, the constraints of the three
+modes with every crossing listed, the fixed outline, the Metal5 row straps,
+the designed clock tree of `clk` within its insertion limit, routing, DRC, LVS
+and antennas clean, the memory self-test on the final netlist, the power-virus
+IR check per rail at 1.25 times with its maps and no drop hot spot left, the
+hand-off views with their checks, and the integration notes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup in func and bist. At route_5's global route the axial gather's
-  count, the clock gating checks of the gate clones (review row C3) and the
-  stereo scan's store writes miss by up to 1.3 ns on placement parasitics.
-- Hold, slew and capacitance, and the clock tree's skew and slew, on an
-  extracted design of the current flow. The new ECO repairs against the
-  extraction, but has only run as a trial on route_2's databases.
-- Router and DRC markers, whose cause is fixed in the flow but not yet routed
-  again.
-- Hot spots in the grid and the clock tree, measured on route_2 but not
-  cleared.
-- The block size against the requirements' figure.
-- The release: a clean-checkout `make signoff` of the current commit has not
-  been run.
+- Setup in func and bist at the slow corner, -1.49 ns. The stereo scans'
+  stop compare after the macro data register, the fit column products, the
+  axial gather's size compare, the accumulator sums into the result and
+  chi-square, and the gating checks of gates at the zone taps (run route_6).
+  Three routed builds (route_1, route_2, route_6) and the changes of route_3
+  to route_5 and route_7, judged at global routing, have not closed it.
+- Hold at the fast corner on one scan data pin (-0.003 ns) and shift-mode
+  setup on `scan_en` to the `tdo` register (-0.335 ns).
+- Slew and capacitance on long nets that the ECO's single round leaves after
+  its final detailed route, and macro input pins over their typical and fast
+  slew limits.
+- Clock skew at the slow corner: `clk` 0.655 ns and `ring_clk` 0.673 ns.
+- The block size against the requirements' figure (57,745 cells against about
+  33,000; the plan corrects it to about 58,000).
 
-The run records in `runs/` give the causes and the next steps.
+The run records in `runs/` give the causes and the next steps, `route_6` for
+this release.
 
 ## Using it
 
