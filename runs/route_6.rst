@@ -240,8 +240,10 @@ buffers with 768 writes each, 8 fit columns busy 18,432 cycles in 3 stretches.
 Release runs
 ------------
 
-The release commit 9598492 is 31f2778 with the final stage of eedafef, the
-pending list of this run and its figures in the recorded table. Its stage keys
+The release commit f4487be is 31f2778 with the final stage of eedafef, the
+pending list of this run, its figures in the recorded table and the
+documents. The two sign-off runs below were made from 9598492, which differs
+from it in documents only. Its stage keys
 equal those of this build, so both runs below read route_6's database::
 
    signoff run signoff/lemnos_tf.toml -j 8

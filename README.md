@@ -12,8 +12,8 @@ corner.
 
 This is release 1.0 of the block, and it is **not signed off**. Its figures
 come from run route_6, built from a clean checkout of commit 31f2778 up to
-the ECO, with the final stage of commit eedafef. The release commit (the tip
-of the release line, merged into main) has the same stage keys, so `make
+the ECO, with the final stage of commit eedafef. The release commit,
+f4487be (merged into main), has the same stage keys, so `make
 signoff` from its checkout rebuilds exactly that design. Sign-off of route_6
 ends in SIGNOFF OPEN: 27 checks pass, routing, DRC, LVS, antennas,
 clocks, IR drop, power and the gate-level memory self-test among them, and
