@@ -48,6 +48,19 @@ if {$mode eq "func"} {
 if {$mode eq "clock"} {
   open_stage detail_route
   set constraint_mode func
+
+  # NET NAMES
+  # The designed tree of route_6 named each buffer and the net that it drives alike.
+  # read_spef then left those nets without parasitics, and the ECO balanced and
+  # repaired on unloaded clock wires, so such nets take a suffix before extraction.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename [$net getName]_net
+    incr renamed
+  }
+  puts "Nets renamed apart from an instance of the same name: $renamed"
 } elseif {$mode eq "shift"} {
   open_stage eco_clock
   set constraint_mode shift
