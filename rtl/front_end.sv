@@ -122,6 +122,7 @@ module front_end (
   logic [2:0]       stereo_read_valid;
   logic [2:0][8:0]  stereo_read_address;
   logic [2:0][13:0] stereo_read_position;
+  logic [2:0][13:0] stereo_read_copy;
 
   // CLUSTER INPUTS
   cluster_input #(.LAYERS(5)) u_axial_input (
@@ -213,9 +214,10 @@ module front_end (
       .read_valid        (axial_read_valid[l]),
       .read_address      (axial_read_address[l]),
       .read_position     (axial_read_position[l]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .read_position_copy (),
       .lookup_superstrip (axial_lookup_superstrip[l]),
       .lookup_start      (axial_lookup_start[l]),
-      /* verilator lint_off PINCONNECTEMPTY */
       .lookup_next       (),
       .lookup_count      (),
       .size_superstrip   (axial_size_superstrip[l]),
@@ -233,7 +235,9 @@ module front_end (
 
   // HIT BUFFERS S0 TO S2
   for (genvar s = 0; s < 3; s++) begin : g_stereo_buffer
-    hit_buffer u_buffer (
+    hit_buffer #(
+      .READ_COPY (1'b1)
+    ) u_buffer (
       .clk               (clk),
       .rst_n             (rst_n),
       .test_enable       (test_enable),
@@ -247,6 +251,7 @@ module front_end (
       .read_valid        (stereo_read_valid[s]),
       .read_address      (stereo_read_address[s]),
       .read_position     (stereo_read_position[s]),
+      .read_position_copy (stereo_read_copy[s]),
       .lookup_superstrip (stereo_lookup_superstrip[s]),
       .lookup_start      (stereo_lookup_start[s]),
       .lookup_next       (stereo_lookup_next[s]),
@@ -344,6 +349,7 @@ module front_end (
     .stereo_read_valid        (stereo_read_valid),
     .stereo_read_address      (stereo_read_address),
     .stereo_read_position     (stereo_read_position),
+    .stereo_read_copy         (stereo_read_copy),
     .road_begin               (road_begin),
     .road_pattern             (road_pattern),
     .road_sector              (road_sector),

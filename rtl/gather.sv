@@ -30,6 +30,7 @@ module gather (
   output logic [2:0]           stereo_read_valid,
   output logic [2:0][8:0]      stereo_read_address,
   input  logic [2:0][13:0]     stereo_read_position,
+  input  logic [2:0][13:0]     stereo_read_copy,
 
   // CANDIDATE STORE
   output logic                 road_begin,
@@ -120,6 +121,7 @@ module gather (
       .read_valid         (stereo_read_valid[s]),
       .read_address       (stereo_read_address[s]),
       .read_position      (stereo_read_position[s]),
+      .read_copy          (stereo_read_copy[s]),
       .point_count        (point_count[s]),
       .truncated          (point_truncated[s]),
       .finished           (stereo_finished[s]),

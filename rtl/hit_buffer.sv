@@ -1,5 +1,7 @@
 // One hit-buffer layer: macro of both banks, cluster write side and superstrip index.
-module hit_buffer (
+module hit_buffer #(
+  parameter bit READ_COPY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -19,6 +21,7 @@ module hit_buffer (
   input  logic        read_valid,
   input  logic [8:0]  read_address,
   output logic [13:0] read_position,
+  output logic [13:0] read_position_copy,
 
   // SUPERSTRIP INDEX
   input  logic [4:0]  lookup_superstrip,   // 16 gives the count
@@ -128,7 +131,9 @@ module hit_buffer (
   // MACRO
   assign memory_address = read_valid ? read_address : {write_bank, write_count[7:0]};
 
-  sram_512x32 u_memory (
+  sram_512x32 #(
+    .READ_COPY (READ_COPY)
+  ) u_memory (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
@@ -137,6 +142,7 @@ module hit_buffer (
     .address       (memory_address),
     .write_data    ({18'd0, write_position}),
     .read_data     (read_data),
+    .read_copy     (read_position_copy),
     .bist_enable   (bist_enable),
     .bist_access   (bist_access),
     .bist_write    (bist_write),

@@ -1,5 +1,7 @@
 // Wrapper of one 512x32 SRAM macro with its clock gate, output register and self-test compare.
-module sram_512x32 (
+module sram_512x32 #(
+  parameter bit READ_COPY = 1'b0     // second register of the low 14 data bits
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          test_enable,     // scan_en for the clock gates
@@ -10,6 +12,7 @@ module sram_512x32 (
   input  logic [8:0]    address,
   input  logic [31:0]   write_data,
   output logic [31:0]   read_data,       // valid the cycle after a read
+  output logic [13:0]   read_copy,
 
   // SELF-TEST PORT
   input  logic          bist_enable,     // this macro is under test
@@ -78,6 +81,17 @@ module sram_512x32 (
 
   always_ff @(posedge capture_clk) begin
     read_data <= macro_dout;
+  end
+
+  // A reader far from the macro takes its own copy, so that the copy is
+  // placed at the reader and the macro's output wire spans the distance.
+  if (READ_COPY) begin : g_copy
+    (* keep *)
+    always_ff @(posedge capture_clk) begin
+      read_copy <= macro_dout[13:0];
+    end
+  end else begin : g_no_copy
+    assign read_copy = '0;
   end
 
   assign bist_mismatch = read_data != {32{bist_expect}};

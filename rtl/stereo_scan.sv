@@ -22,6 +22,7 @@ module stereo_scan (
   output logic            read_valid,
   output logic [8:0]      read_address,
   input  logic [13:0]     read_position,
+  input  logic [13:0]     read_copy,       // the same data from a register of its own
 
   // SPACE POINTS
   output logic [3:0]      point_count,
@@ -43,6 +44,7 @@ module stereo_scan (
   logic [14:0]        window_ceiling;   // 0 below the position range
   logic [7:0][14:0]   candidate_floor;
   logic [7:0][14:0]   candidate_ceiling;
+  logic [14:0]        last_ceiling;     // of the last candidate, the highest
   logic [3:0]         age;              // cycles since the launch, saturated
   logic               start_known;
   logic               waiting;
@@ -191,7 +193,7 @@ module stereo_scan (
   assign chain_address = next_slot + (chain_step ? 9'd3 : 9'd2);
   assign chain_virtual = chain_address >= upper;
 
-  assign restart      = data_probe && (data_virtual || {1'b0, read_position} >= floor_position);
+  assign restart      = data_probe && (data_virtual || {1'b0, read_copy} >= floor_position);
   assign fresh        = begin_scan || restart;
   assign fresh_search = begin_scan ? search_begin : data_step == 2'd2;
   assign probe_issue  = (fresh && fresh_search) || (searching && !restart);
@@ -244,8 +246,9 @@ module stereo_scan (
   end
 
   // Candidates are in position order, so the windows that hold one cluster
-  // are a run of consecutive candidates.
-  assign beyond = above == 8'd0;
+  // are a run of consecutive candidates, and a cluster at or above the last
+  // window's ceiling is beyond every window.
+  assign beyond = axial_count == 4'd0 || {1'b0, read_copy} >= last_ceiling;
 
   always_comb begin
     hit_count = 4'd0;
@@ -258,9 +261,23 @@ module stereo_scan (
     end
   end
 
-  assign total    = {1'b0, point_count} + {1'b0, hit_count};
-  assign overflow = total > 5'd8;
-  assign stop     = data_valid && (beyond || overflow);
+  assign total = {1'b0, point_count} + {1'b0, hit_count};
+
+  // The run of hits overflows the store when it is longer than the room
+  // left, that is when two hits lie exactly that room apart. This keeps the
+  // count out of the stop path.
+  always_comb begin
+    overflow = 1'b0;
+    for (int room = 0; room < 8; room++) begin
+      for (int i = room; i < 8; i++) begin
+        if (point_count == 4'(8 - room) && hit[i] && hit[i - room]) begin
+          overflow = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign stop = data_valid && (beyond || overflow);
 
   for (genvar k = 0; k < 8; k++) begin : g_entry
     assign entry_write[k] = data_valid && 5'(k) >= {1'b0, point_count} && 5'(k) < total;
@@ -350,6 +367,7 @@ module stereo_scan (
     if (candidate_valid) begin
       candidate_floor[candidate_index]   <= window_floor;
       candidate_ceiling[candidate_index] <= window_ceiling;
+      last_ceiling                       <= window_ceiling;
     end
     if (candidate_valid && candidate_index == 3'd0) begin
       lower          <= lookup_start;
