@@ -231,14 +231,31 @@ foreach pin [get_pins -hierarchical *] {
   if {[sta::is_clock $pin]} { lappend network_pins $pin }
 }
 # A SPEF that leaves out clock nets would time them with no wire at all.
+# A net named like an instance is no better off: read_spef takes each of its
+# <net>:<node> names for a pin of that instance and drops the node (STA-1652), so the
+# net counts as annotated while no resistor joins driver and loads. Each load must
+# therefore have an Elmore delay from its driver. A port's net hangs on its term.
 if {$from_spef} {
   set bare {}
+  set checked_nets {}
   foreach pin $network_pins {
-    if {![$pin is_driver] || [sta::parasitics_annotated $pin [sta::cmd_scene]]} continue
-    set net [$pin net]
-    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend bare [get_full_name $pin] }
+    if {![$pin is_driver]} continue
+    set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
+    if {$net eq "NULL"} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set annotated [sta::parasitics_annotated $pin [sta::cmd_scene]]
+    foreach load $loads {
+      if {!$annotated || [sta::find_elmore $pin $load rise max] <= 0.0} {
+        lappend bare [get_full_name $pin]
+        break
+      }
+    }
+    dict set checked_nets [get_full_name $net] 1
   }
-  if {[llength $bare]} { stop "$spef gives no parasitics for [llength $bare] clock nets, driven by [lrange $bare 0 4]" }
+  if {[llength $bare]} { stop "$spef gives no wire for [llength $bare] clock nets, driven by [lrange $bare 0 4]" }
+  if {![dict size $checked_nets]} { stop "no clock net with a load found to check against $spef" }
+  puts "Clock nets with extracted wire to every load: [dict size $checked_nets]"
 }
 
 set clock_slews {}

@@ -166,8 +166,7 @@ The same check on the first netlist read 1.578 ns and 0.388 ns and passed
 named like their drivers, so those wires timed unloaded. Sign-off's
 ``parasitics`` check found those nets without parasitics (3,141 nets), but
 the guard of our check against clock nets without parasitics did not
-trigger. We have not yet traced why, and list it as a weakness of the
-check. The ECO read its own
+trigger. Run clock_check_guard traced why and mended the guard. The ECO read its own
 extraction the same way, so its clock balance (``clk`` at 1.19 to 1.58 ns in
 its log) and its repairs worked on unloaded clock wires. Commit c470f32 renames
 the nets at the start of the ECO, and the tree script names them apart from
