@@ -210,3 +210,12 @@ extracted parasitics, are in the record of each run that reached them.
      - 8 cells, then 3 cells one track over
      - not run
      - not reached
+   * - `clock_check_guard <clock_check_guard.rst>`_
+     - route_6 database, 6c68bfb
+     - own clock check on bad SPEF inputs
+     - not judged
+     -
+     -
+     -
+     -
+     -
