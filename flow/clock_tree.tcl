@@ -330,7 +330,6 @@ proc beside {point} {
 set clone_count 0
 set clones_made 0
 set gate_pairs {}
-set gate_zone_parts [dict create]
 proc gate_part {name index zone} {
   set original [$::block findInst $name]
   set point [next_slot $zone]
@@ -346,7 +345,6 @@ proc gate_part {name index zone} {
     }
     incr ::clones_made
   }
-  dict lappend ::gate_zone_parts $name [list $zone $inst]
   set output [[$inst findITerm GCLK] getNet]
   if {$output eq "NULL" || $index > 0} {
     set output [clock_net "[$inst getName]_gated"]
@@ -479,34 +477,6 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# GATE ENABLES
-# A gate and its clones share one enable net, which the repair buffered with chains of
-# small fan-out buffers across the die (3 ns to the store gate's 32 clones in route_5).
-# Each zone's parts get a buffer of their own at the tap, so that the net reaches one
-# buffer a zone.
-set enable_buffer_count 0
-set enable_master [[ord::get_db] findMaster $clock_enable_buffer]
-foreach name [lsort [dict keys $gate_zone_parts]] {
-  set enable [[[$block findInst $name] findITerm GATE] getNet]
-  if {$enable eq "NULL"} continue
-  set zone_parts [dict create]
-  foreach part [dict get $gate_zone_parts $name] {
-    lassign $part zone inst
-    dict lappend zone_parts $zone $inst
-  }
-  if {[dict size $zone_parts] < 2} continue
-  foreach zone [lsort [dict keys $zone_parts]] {
-    set buffer [odb::dbInst_create $block $enable_master "clock_enable_buffer_[incr enable_buffer_count]"]
-    place_at $buffer [next_slot $zone]
-    attach [$buffer findITerm A] $enable
-    set net [odb::dbNet_create $block "clock_enable_$enable_buffer_count"]
-    attach [output_pin $buffer] $net
-    foreach inst [dict get $zone_parts $zone] {
-      attach [$inst findITerm GATE] $net
-    }
-  }
-}
-
 # GATE BUFFERS
 # Legalization moves a gate and its buffer apart where the tap is crowded, which loads
 # the weak gate with up to 30 fF of wire. Each buffer is therefore put against its
@@ -521,8 +491,7 @@ foreach pair $gate_pairs {
 detailed_placement
 
 puts "Clock tree of $clock_tree_clock: $clock_cell_count cells added ($clones_made gate clones, [llength $zones] zones,\
-  $zone_buffer_count zone and $tap_buffer_count tap buffers, $standin_count stand-ins, $leaf_count leaf buffers,\
-  $enable_buffer_count enable buffers)"
+  $zone_buffer_count zone and $tap_buffer_count tap buffers, $standin_count stand-ins, $leaf_count leaf buffers)"
 
 # OTHER CLOCKS
 # The slower clocks get the stock tree, built on their own nets and those behind their

@@ -176,7 +176,6 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_gate_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
 set clock_standin_buffer sg13g2_buf_1
-set clock_enable_buffer sg13g2_buf_2 ;# one per zone on the enable of a cloned gate
 set clock_gate_leaf_levels 2 ;# below the gates behind the trunk alone
 set clock_register_leaf_levels 1 ;# below the gates behind another gate
 set clock_cluster_reach {80 250} ;# um, largest spread of the loads of a leaf buffer, per level from the sinks up
