@@ -14,8 +14,9 @@ and ``pending_valid`` (-1.357 ns)::
    u_front.u_gather.g_stereo[1].u_scan.scanning$_DFFE_PN0P_/D      11.282
                                                   slack           -1.485
 
-Placed with ideal clocks the same path read -0.137 ns (route_6's
-``detail_place.odb``), so the logic alone nearly filled the period before
+Placed with ideal clocks the worst path into the same register read
+-0.137 ns (from ``read_data[2]``, route_6's ``detail_place.odb``), so the
+logic alone nearly filled the period before
 any wire or clock skew. Each read cluster passed eight ceiling compares, the
 count of its hits, the sum with the points already stored and the compare
 with 8, and only then the stop reached the scan's control registers.
