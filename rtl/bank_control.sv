@@ -31,9 +31,10 @@ module bank_control (
   logic [1:0][2:0] error_clear;
   logic [1:0] copy_pending;                 // finished bank waits for the next one to free
   logic [1:0] next_free;
+  logic [3:0] end_next;
+  logic       road_bank_next;
 
   // ROAD BANK VIEW
-  assign bank_full    = end_of_event[{road_bank, 1'b0}] && end_of_event[{road_bank, 1'b1}];
   assign event_axial  = marker_number[{road_bank, 1'b0}];
   assign event_stereo = marker_number[{road_bank, 1'b1}];
   assign bank_errors  = error_flags[road_bank];
@@ -68,18 +69,26 @@ module bank_control (
     end
   end
 
+  assign end_next       = (end_of_event | end_set) & ~end_clear;
+  assign road_bank_next = road_bank ^ release_bank;
+
+  // bank_full is kept as a flop of its own rather than decoded from road_bank,
+  // because it starts the release and index-copy enables of the hit-buffer
+  // clock gates, which sit early on the clock tree.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_of_event <= 4'd0;
       error_flags  <= '0;
       stream_bank  <= 2'd0;
       road_bank    <= 1'b0;
+      bank_full    <= 1'b0;
       copy_pending <= 2'd0;
     end else begin
-      end_of_event <= (end_of_event | end_set) & ~end_clear;
+      end_of_event <= end_next;
       error_flags  <= (error_flags | error_set) & ~error_clear;
       stream_bank  <= stream_bank ^ marker_take;
-      road_bank    <= road_bank ^ release_bank;
+      road_bank    <= road_bank_next;
+      bank_full    <= end_next[{road_bank_next, 1'b0}] && end_next[{road_bank_next, 1'b1}];
       copy_pending <= (copy_pending | (marker_take & ~next_free)) & ~index_copy;
     end
   end

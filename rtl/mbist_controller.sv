@@ -81,8 +81,6 @@ module mbist_controller (
   assign address_step    = descending ? address - 9'd1 : address + 9'd1;
   assign read_background = (element == 3'd2) | (element == 3'd4);
 
-  assign bist_access  = running & ~draining;
-  assign bist_write   = (element == 3'd0) | (pair & second);
   assign bist_data    = (element == 3'd1) | (element == 3'd3);
   assign bist_address = address;
   assign bist_expect  = expect_stage[1];
@@ -100,6 +98,9 @@ module mbist_controller (
   assign group_next = group + 2'd1;
 
   // SEQUENCE
+  // bist_access (running and not draining) and bist_write (element 0, or the
+  // second operation of a pair) are kept as flops and set with the state they
+  // decode, because they reach every macro wrapper across the die.
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
@@ -110,6 +111,8 @@ module mbist_controller (
       address     <= 9'd0;
       second      <= 1'b0;
       bist_enable <= 13'd0;
+      bist_access <= 1'b0;
+      bist_write  <= 1'b1;
     end else if (launch) begin
       running     <= 1'b1;
       draining    <= 1'b0;
@@ -119,23 +122,28 @@ module mbist_controller (
       address     <= 9'd0;
       second      <= 1'b0;
       bist_enable <= group_macros(2'd0);
+      bist_access <= 1'b1;
+      bist_write  <= 1'b1;
     end else if (draining) begin
       // Two idle cycles let the last compare of the group finish before
       // its macros are released.
       drain_count <= ~drain_count;
       if (drain_count) begin
-        draining <= 1'b0;
-        element  <= 3'd0;
+        draining   <= 1'b0;
+        element    <= 3'd0;
+        bist_write <= 1'b1;
         if (group == 2'd3) begin
           running     <= 1'b0;
           bist_enable <= 13'd0;
         end else begin
           group       <= group_next;
           bist_enable <= group_macros(group_next);
+          bist_access <= 1'b1;
         end
       end
     end else if (address_done) begin
-      second <= 1'b0;
+      second     <= 1'b0;
+      bist_write <= (element == 3'd0) & ~last_address;
       if (!last_address) begin
         address <= address_step;
       end else begin
@@ -145,13 +153,15 @@ module mbist_controller (
           address <= address_step;
         end
         if (element == LAST_ELEMENT) begin
-          draining <= 1'b1;
+          draining    <= 1'b1;
+          bist_access <= 1'b0;
         end else begin
           element <= element + 3'd1;
         end
       end
     end else begin
-      second <= 1'b1;
+      second     <= 1'b1;
+      bist_write <= 1'b1;
     end
   end
 

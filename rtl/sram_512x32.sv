@@ -26,17 +26,18 @@ module sram_512x32 #(
 
   logic memory_clk;
   logic capture_clk;
-  logic access;
   logic bist_select;
   logic read_pending;
   logic [31:0] macro_dout;
 
   assign bist_select = bist_enable & bist_access;
-  assign access      = select | bist_select;
 
+  // Under test the gate stays open for the whole group and the macro's own
+  // enable picks the cycles, so that the gate enable is a single flop of the
+  // controller and not the shared access strobe.
   clock_gate u_memory_gate (
     .clk         (clk),
-    .enable      (access),
+    .enable      (select | bist_enable),
     .test_enable (test_enable),
     .gated_clk   (memory_clk)
   );
