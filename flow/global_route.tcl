@@ -12,11 +12,15 @@ set_propagated_clock [all_clocks]
 file mkdir $report_dir
 
 # GLOBAL ROUTE
-# Rip-up rounds of the router. The second route of the build of 2635712 ended with
-# 8 cells one track over, beside A3's west edge, after the stock 50 rounds.
-set congestion_iterations 200
+# The north-east mouth of the crossing, beside A3's west edge, and P1's pin edge keep
+# a few cells one track over. route_6 cleared them within the stock 50 rip-up rounds,
+# while later placements did not clear them in 200 (route_7, route_8), and the router
+# then ran for over 40 minutes. Both routes therefore stop after 50 rounds and keep
+# what is left for the detailed router, and the congestion reports list it.
+set congestion_iterations 50
 pin_access
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/global_route_congestion.rpt
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/global_route_first_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -47,7 +51,8 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations
 # here in its callback from detailed_placement, after the chain cut and the hold repair.
 repair_design
 detailed_placement
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/global_route_congestion.rpt
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/global_route_congestion.rpt
 
 # ANTENNAS
 # Diodes go in before the filler cells take the free sites.
