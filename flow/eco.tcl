@@ -258,6 +258,7 @@ proc finish_edits {} {
   check_placement -verbose
 
   set cut 0
+  set rules_dropped 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -275,9 +276,16 @@ proc finish_edits {} {
     if {$changed} {
       odb::dbWire_destroy $wire
       incr cut
+      # The incremental router stopped with a heap underflow (GRT-0183) on the trunk
+      # net clock_band0_net in route_8, so a net routed again drops the trunk's wide
+      # rule. Trunk nets that keep their wires keep it.
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules_dropped
+      }
     }
   }
-  puts "Detailed wires removed from $cut changed nets"
+  puts "Detailed wires removed from $cut changed nets, wide rule dropped on $rules_dropped"
   global_route -end_incremental
 }
 

@@ -219,3 +219,21 @@ extracted parasitics, are in the record of each run that reached them.
      -
      -
      -
+   * - `rtl_stereo_stop <rtl_stereo_stop.rst>`_
+     - 0b62530, 709feaa
+     - bench and equivalence, routed in route_8
+     - see route_8
+     -
+     -
+     -
+     -
+     -
+   * - `rtl_gate_enables <rtl_gate_enables.rst>`_
+     - bbe13f1, trial builds of 0b62530 with and without it
+     - clock tree stage of both trials, routed in route_8
+     - trial: -2.06 with, -2.15 without (placement parasitics)
+     - -217 with, -495 without
+     - not judged
+     -
+     -
+     -
