@@ -702,8 +702,9 @@ Cell count
 ..........
 
 The requirements give about 33,000 standard cells. The flat synthesis gives
-57,566 (run route_3) and, with the window edges of the stereo scan, 57,736
-(run route_5), and the planned size is corrected to about 58,000 cells, of
+57,566 (run route_3), with the window edges of the stereo scan 57,736
+(run route_5), and with the stop decision of the scan and the registered gate
+enables 58,007 (run route_8). The planned size is corrected to about 58,000 cells, of
 which about 9,200 are tie cells. The breakdown below comes from a synthesis
 of the RTL of route_3 with the module hierarchy kept (``flow/synth_units.tcl``,
 same mapping), which cannot share logic across units and so counts 61,763

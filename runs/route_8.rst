@@ -85,7 +85,16 @@ Stages
    * - the same database on placement parasitics, propagated clocks
      - -1.22 ns, TNS -35.9 ns, 123 endpoints
      - -1.30 ns, TNS -38.7 ns, 163 endpoints
-@@STAGES@@
+   * - detailed route
+     - 52 min (with three antenna rounds), 0 violations
+     - 52 min, 0 violations
+   * - ECO, three sessions
+     - 94 min; extracted (own slow view): -2.48 ns before, -2.12 ns after;
+       hold +0.088 ns slow, -0.043 ns fast
+     - 70 min; -2.77 ns before, -1.60 ns after on unloaded clock nets
+   * - final
+     - 2.3 min
+     - 2 min
 
 On placement parasitics at global route, the stereo scans' stop registers
 no longer fail (route_6: -1.18 ns over 17 scan endpoints, here only the axial
@@ -94,4 +103,91 @@ axial gather's ``axial_count`` and ``truncated`` (-1.22 ns), the path that
 the size lookup had taken away, then the index gates and register-level
 gates (-1.08 ns).
 
-@@SIGNOFF@@
+The ECO balanced ``clk`` to a planned range of 1.836 to 2.260 ns with 9
+buffers and found ``ring_clk`` within 1.018 to 1.392 ns, put 1,543 hold
+buffers into the shift mode and 29 into func, sized 607 drivers against the
+extraction, inserted 531 buffers on 865 nets, and resized 247 cells and swapped
+pins on 132 for setup. Its setup repair estimated -0.647 ns before its full
+detailed route, and its extraction after the route read -2.12 ns, so the gap
+between the two (run eco_gap) is still there. Its first run stopped in the
+clock session with ``GRT-0183 Net clock_band0_net: heap underflow during 3D
+maze routing`` when the incremental global route took the changed nets.
+Commit a11e686 drops the trunk's wide rule on nets that are routed again (7
+nets), and the ECO ran through.
+
+Sign-off
+--------
+
+``signoff run signoff/lemnos_tf.toml -j 6 --record`` on the build, started
+beside the views and the own checks rather than by ``make signoff``, to fit
+the session::
+
+@@VERDICT@@
+
+Setup in func (the same in bist), 79 endpoints, by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start to end
+     - endpoints
+     - worst (ns)
+   * - axial gather: ``u_patterns.read_upper`` and the pattern macros' data
+       to ``candidate_count``, ``axial_count`` and ``truncated``
+     - 17
+     - -1.88
+   * - ``u_back.group_slot`` to the fit columns' ``coordinate`` registers
+     - 12
+     - -0.97
+   * - fit column ``coordinate``, ``coefficient_select`` and the read word to
+       ``product``
+     - 14
+     - -0.64
+   * - chi-square ``square_select`` and ``residual7`` to ``square``
+     - 6
+     - -0.63
+   * - stereo scans: ``low_bound`` to ``end_far`` and ``lower``, axial
+       positions to ``upper`` and ``candidate_ceiling``, read data to
+       ``data_valid``
+     - 10
+     - -0.60
+   * - gating checks from ``write_slot``, stereo read data and
+       ``axial_count``
+     - 13
+     - -0.48
+   * - ``offset_select`` to ``u_back.result``
+     - 4
+     - -0.40
+   * - others (``bist_expect`` to ``u_mbist.fail``, ``write_slot``,
+       ``group_slot`` to the output)
+     - 3
+     - -0.22
+
+Against route_6, the stereo scans' stop paths went from -1.49 to -0.15 ns, and
+the gating checks from ``u_mbist.draining`` and ``road_bank`` are gone. The
+axial gather's count, which the size lookup of c2a7fd0 had fixed, is back as
+the worst class and 0.58 ns worse than in route_6 (-1.30 ns), and the fit
+array's coordinate broadcast from ``group_slot`` is new at -0.97 ns.
+
+Hold now passes in every mode at both corners (route_6: -0.003 ns at fast),
+and so does the shift mode's setup (route_6: -0.335 ns at ``tdo``).
+Electrical: 4 slew pins over at slow (worst 4.14 ns on
+``u_back.u_fit.g_column[0].u_column.product[5]``'s input, against 2.51 ns),
+2 capacitance pins (``place33139/X`` at 680 fF against 600 fF), and the BIST
+enable of S0 over its typical (0.530 ns against 0.476 ns) and fast (0.428 ns
+against 0.38 ns) limits. route_6 had 25 slew, 2 capacitance, 6 typical and 3
+fast pins over.
+
+@@OWN@@
+
+Next
+----
+
+- The axial gather's count: the size lookup took 1.30 ns off in route_7's
+  trial, but the builds that carried it stalled in global routing. A build
+  with the lookup alone and the 50-round global route will show whether the
+  lookup itself crowds band U beside A3.
+- The coordinate broadcast from ``group_slot``: the enumerator and the
+  candidate store sit in band U while the fit array is in band L (run
+  fit_products), so the broadcast crosses the macro rows.
+- The ECO's estimate against its extraction (-0.65 against -2.12 ns).

@@ -8,29 +8,29 @@ linearized fit, and sends the tracks that pass a chi-square cut. It is one flat
 block in IHP SG13G2 with 13 SRAM macros and a 115 MHz core clock at the slow
 corner.
 
-<img src="runs/route_6_layout.png" width="360" alt="routed layout of route_6">
+<img src="runs/route_8_layout.png" width="360" alt="routed layout of route_8">
 
-This is release 1.0 of the block, and it is **not signed off**. Its figures
-come from run route_6, built from a clean checkout of commit 31f2778 up to
-the ECO, with the final stage of commit eedafef. The release commit,
-f4487be (merged into main), has the same stage keys, so `make
-signoff` from its checkout rebuilds exactly that design. Sign-off of route_6
-ends in SIGNOFF OPEN: 27 checks pass, routing, DRC, LVS, antennas,
-clocks, IR drop, power and the gate-level memory self-test among them, and
-setup and electrical are open, each listed in `signoff/pending`. The release
-run (`signoff run --release`) fails on the same two checks, since the release
-bars leave nothing open. The project's clock check fails on skew. The picture is route_6 after routing.
+Release 1.0 of the block is commit f4487be (run route_6), and it is **not
+signed off**. The main line has since been built in full as run route_8, from
+a clean checkout of commit a11e686 through detailed routing, the ECO and
+sign-off, and it is not signed off either. Its sign-off ends in SIGNOFF OPEN,
+with setup and electrical open and listed in `signoff/pending`. Hold in every
+mode and corner and the shift mode's setup, open in route_6, now pass. The
+targets below are route_8's unless a row names another run. The picture is
+route_8 after routing.
 
-The main line has moved on since the release. Its later commits give the
-axial gather a size lookup of its own, buffer the enables of cloned clock
-gates per zone, name the clock tree's nets apart from their cells, rename
-such nets at the start of the ECO, balance `ring_clk` in the ECO and repair
-with the typical corner loaded. None of them has been routed and signed off
-yet (runs route_6 and route_7).
+Against route_6, route_8 carries the stereo scan's stop decision from the last
+window's ceiling and a copy of the data register, clock gate enables from
+registers, `scan_en`'s shift budget held against each clock's own registers,
+the clock tree's nets named apart from their cells, the ECO's net renaming,
+`ring_clk` balance and typical-corner repair, and a global route that stops
+its rip-up after 50 rounds. The axial size lookup and the zone enable buffers
+of route_7 are out again, because every build with them stalled in global
+routing (run route_8).
 
 ## Targets
 
-Measured figures are route_6's unless the row names another source.
+Measured figures are route_8's unless the row names another source. Rows marked route_6 were not measured again on route_8 in this session.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -40,14 +40,14 @@ Measured figures are route_6's unless the row names another source.
 | coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
 | die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
-| placed setup slack, func and bist | -0.43 ns | -0.20 ns | detailed placement | met |
-| setup, func and bist, slow corner | 0 ns | -1.49 ns, 196 endpoints, TNS -53.6 ns (route_2: -2.61 ns) | sign-off slack | open |
-| hold, every mode, slow and fast | 0 ns | slow passes; -0.003 ns at fast on one scan data pin (route_2: -0.26 / -0.006 ns) | sign-off slack | open |
-| shift setup and recovery | 0 ns | setup -0.335 ns on `scan_en` to the `tdo` register; hold and recovery pass (route_2: hold -0.23 ns, recovery -0.15 ns) | sign-off slack | open |
+| placed setup slack, func and bist | -0.43 ns | -0.13 ns | detailed placement | met |
+| setup, func and bist, slow corner | 0 ns | -1.88 ns, 79 endpoints, TNS -33.8 ns, worst on the axial gather's size compare (route_6: -1.49 ns, 196 endpoints, TNS -53.6 ns) | sign-off slack | open |
+| hold, every mode, slow and fast | 0 ns | passes (route_6: -0.003 ns at fast on one scan data pin) | sign-off slack | met |
+| shift setup and recovery | 0 ns | passes (route_6: setup -0.335 ns on `scan_en` to the `tdo` register) | sign-off slack | met |
 | insertion delay, every clock, mode and corner | 3.0 ns | 2.32 ns (`clk`, slow), 1.70 ns (`ring_clk`); route_2: 4.31 ns | `check_clocks` | met |
 | skew, every clock, mode and corner | 0.6 ns | 0.655 ns (`clk`) and 0.673 ns (`ring_clk`) at slow, within the limit at typical and fast (route_2: 0.92 ns) | `check_clocks` | open |
 | clock-pin slew | 150 ps at typical | within the limit on every clock pin | sign-off clocks | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 25 slew and 2 capacitance pins over at slow (worst 4.41 ns, 325 fF), 6 macro pins over the typical slew limit and 3 over the fast one | sign-off electrical | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance pins over at slow (worst 4.14 ns, 680 fF against 600 fF), one macro BIST enable pin over the typical and fast slew limits (route_6: 25, 2, 6 and 3) | sign-off electrical | open |
 | static IR drop per rail at 1.25 times the power virus | 24 mV | 4.55 mV VDD, 4.46 mV VSS at 34.3 mW (27.44 mW workload) | `check_ir` | met |
 | static IR drop at workload power, sign-off | 1.6% | 0.300% (3.60 mV) VDD, 0.293% VSS at 27.14 mW | sign-off ir | met |
 | drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 17 power and 49 clock-crowded bins at the zone taps, with no drop hot spot | `check_ir` | met |
@@ -55,14 +55,14 @@ Measured figures are route_6's unless the row names another source.
 | static IR drop of the self-test run | reported | 1.29 mV (0.107%), VSS | `check_ir_bist` | reported |
 | idle power against workload power | 15% | 13.24% (3.14 of 23.70 mW, standard cells, typical) | `check_power` | met |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
-| scan shift through all 8 chains | passes | passes, 9,972 flops | `check_scan` | met |
+| scan shift through all 8 chains | passes | passes, 10,020 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
 | TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
 | clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
 | routing, antennas | clean | 0 opens, 0 shorts, 0 router violations, 0 antenna nets | sign-off routing, antenna | met |
 | DRC, LVS (kit decks) | clean | 0 markers of 590 rules, LVS clean | sign-off drc, lvs | met |
 | hand-off views | built and checked | LEF checked, timing models within 0.5 ps of the database | `make views`, `check_lef`, `check_timing_model` | met |
-| standard cells at synthesis, without buffers | about 33,000 (requirements); about 58,000 (corrected plan) | 57,745 | synthesis | over the requirements |
+| standard cells at synthesis, without buffers | about 33,000 (requirements); about 58,000 (corrected plan) | 58,016 (route_6: 57,745) | synthesis | over the requirements |
 
 ## Closed and open
 
@@ -71,30 +71,31 @@ reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
 self-checking bench with full coverage and mutants, which fails by itself on
 a latency over 28 cycles or a fit rate over 4.0, the constraints of the three
 modes with every crossing listed, the fixed outline, the Metal5 row straps,
-the designed clock tree of `clk` within its insertion limit, routing, DRC, LVS
-and antennas clean, the memory self-test on the final netlist, the power-virus
+the designed clock tree of `clk` within its insertion limit, hold in every
+mode and corner, the shift mode's timing, routing, DRC, LVS and antennas clean, the memory self-test on the final netlist, the power-virus
 IR check per rail at 1.25 times with its maps and no drop hot spot left, the
 hand-off views with their checks, and the integration notes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup in func and bist at the slow corner, -1.49 ns. The stereo scans'
-  stop compare after the macro data register, the fit column products, the
-  axial gather's size compare, the accumulator sums into the result and
-  chi-square, and the gating checks of gates at the zone taps (run route_6).
-  Three routed builds (route_1, route_2, route_6) and the changes of route_3
-  to route_5 and route_7, judged at global routing, have not closed it.
-- Hold at the fast corner on one scan data pin (-0.003 ns) and shift-mode
-  setup on `scan_en` to the `tdo` register (-0.335 ns).
-- Slew and capacitance on long nets that the ECO's single round leaves after
-  its final detailed route, and macro input pins over their typical and fast
-  slew limits.
-- Clock skew at the slow corner: `clk` 0.655 ns and `ring_clk` 0.673 ns.
-- The block size against the requirements' figure (57,745 cells against about
+- Setup in func and bist at the slow corner, -1.88 ns over 79 endpoints
+  (route_8). The axial gather's size compare behind the pattern word is the
+  worst; its fix, a size lookup of its own, was taken out because the builds
+  that carried it stalled in global routing. Then the fit array's coordinate
+  broadcast, the products and the chi-square squares, each within -0.97 ns.
+  The best routed figure is still route_6's -1.49 ns. Routed builds route_1,
+  route_2, route_6 and route_8 and the changes judged at global routing in
+  route_3 to route_5 and route_7 have not closed it.
+- Slew and capacitance on 6 long nets that the ECO's single round leaves
+  after its full detailed route, and one macro BIST enable pin over its
+  typical and fast slew limits.
+- Clock skew at the slow corner (route_6: `clk` 0.655 ns, `ring_clk` 0.673 ns),
+  not measured again on route_8 in this session.
+- The block size against the requirements' figure (58,016 cells against about
   33,000; the plan corrects it to about 58,000).
 
-The run records in `runs/` give the causes and the next steps: `route_6` for
-this release, `route_7` for the changes built after it.
+The run records in `runs/` give the causes and the next steps: `route_8` for
+the latest build, `route_6` for release 1.0.
 
 ## Using it
 
