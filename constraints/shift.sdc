@@ -39,11 +39,10 @@ source [file join [file dirname [info script]] scan_ports.tcl]
 # SCAN ENABLE
 # scan_en reaches the scan flops and clock gates of all three clocks, and the tester
 # drives it with a budget on each clock. It changes only between shift and capture,
-# a whole shift period away from the edges of the other clocks, so each budget is held
-# against its own clock's registers alone. Across clocks the checks would compare
-# unrelated edges: hold at fast on clk registers against the budget on tck (route_2,
-# -0.23 ns), and setup of tdo on the falling edge of tck against the budget on clk
-# with clk's insertion delay added (route_6, -0.34 ns).
+# a whole shift period away from the edges of the other clocks, so its budget on one
+# clock is held against the other clocks' registers for setup only. Their hold check
+# would compare unrelated edges (route_2: -0.23 ns at fast on clk registers against
+# the budget on tck).
 set_input_delay {*}$core -max 16.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_input_delay {*}$ring -max 16.0 -add_delay [get_ports scan_en]
@@ -53,7 +52,7 @@ set_input_delay {*}$tap -min 0.0 -add_delay [get_ports scan_en]
 foreach launch {clk ring_clk tck} {
   foreach capture {clk ring_clk tck} {
     if {$launch eq $capture} continue
-    set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
   }
 }
 

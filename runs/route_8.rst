@@ -8,7 +8,8 @@ the ECO and sign-off. Against route_6 it carries:
 - the stereo scan's stop decision from the last window's ceiling, the
   overflow from hit pairs and a copy of the data register (rtl_stereo_stop),
 - clock gate enables from registers (rtl_gate_enables),
-- ``scan_en``'s shift budget held against each clock's own registers,
+- ``scan_en``'s shift budget held against each clock's own registers (taken
+  back after sign-off, below),
 - the flow changes of the main line since route_6: tree nets named apart from
   their cells, the chain cut on placement parasitics, and the ECO's net
   renaming, ``ring_clk`` balance and typical-corner repair,
@@ -122,7 +123,35 @@ Sign-off
 beside the views and the own checks rather than by ``make signoff``, to fit
 the session::
 
-@@VERDICT@@
+   SIGNOFF FAIL lemnos_tf (not signed off): 25 passed; failed: constrained;
+     open: slack, electrical
+   fail setup/func/slow_1p08V_125C: -1.8842 ns, u_front.u_patterns.read_upper$_DFFE_PN0P_/Q
+     to candidate_count[5]$_DFFE_PN0P_/D; 79 of 21980 endpoints miss, by 33.8 ns in all
+   fail crossings/shift: clk to ring_clk, tck to ring_clk: no bound on the paths to
+     _84921_/SCE, _84922_/SCE and 450 more; ...
+
+Routing, antennas, DRC (kit deck), LVS, clocks, IR drop (0.301% on VDD,
+0.289% on VSS at 27.08 mW), power, gate-level simulation (24 runs, the
+memory self-test among them), equivalence, crossings, coverage and mutants
+pass. ``runs/signoff.csv`` holds this run's figures.
+
+``constrained`` failed on the shift constraints of 122f2c8, which cut
+``scan_en``'s setup across clocks with a false path, so the paths into the
+other clocks' scan enables had no bound. Bounding them with ``set_max_delay``
+of one shift period instead passed ``constrained`` in the early run of a CI
+checkout but failed ``sdc``, since the specification's limits allow no
+maximum delay above the core period (8.695 ns), and the port's 16 ns budget
+alone is more than that. The shift SDC is therefore back to route_6's, which
+cuts only hold across clocks, and the setup miss at ``tdo`` that it shows is
+open again. That SDC was checked on route_8's database by a run of its own,
+not by a rebuild, since only sign-off and the hand-off views read it after
+the stages that placed and repaired the cells::
+
+   fail setup/shift/slow_1p08V_125C: -1.1196 ns, scan_en to tdo$_DFF_NN0_/SCE;
+     1 of 32638 endpoints miss
+
+The miss is worse than route_6's (-0.335 ns) because this build's flow and ECO
+repaired the shift mode with that path cut. Func and bist are unchanged.
 
 Setup in func (the same in bist), 79 endpoints, by start and end:
 
@@ -169,8 +198,7 @@ axial gather's count, which the size lookup of c2a7fd0 had fixed, is back as
 the worst class and 0.58 ns worse than in route_6 (-1.30 ns), and the fit
 array's coordinate broadcast from ``group_slot`` is new at -0.97 ns.
 
-Hold now passes in every mode at both corners (route_6: -0.003 ns at fast),
-and so does the shift mode's setup (route_6: -0.335 ns at ``tdo``).
+Hold now passes in every mode at both corners (route_6: -0.003 ns at fast).
 Electrical: 4 slew pins over at slow (worst 4.14 ns on
 ``u_back.u_fit.g_column[0].u_column.product[5]``'s input, against 2.51 ns),
 2 capacitance pins (``place33139/X`` at 680 fF against 600 fF), and the BIST
@@ -178,7 +206,22 @@ enable of S0 over its typical (0.530 ns against 0.476 ns) and fast (0.428 ns
 against 0.38 ns) limits. route_6 had 25 slew, 2 capacitance, 6 typical and 3
 fast pins over.
 
-@@OWN@@
+Own checks on the build, started beside sign-off: ``check_scan`` (10,020
+flops in 8 chains), ``check_reset``, ``check_topmetal2``, ``check_floorplan``,
+``check_power`` (idle 13.88%), ``check_lef``, ``check_timing_model`` (within
+0.5 ps at every corner) and ``check_saturation`` pass. ``check_ir`` in the
+views stage gives 4.56 mV on VDD and 4.31 mV on VSS at 1.25 times the
+workload's 27.33 mW, with 0 drop hot spots of 850 bins (24 power and 45
+clock-crowded bins). The first ``check_clocks`` ran before the views had
+written the corner SPEF files and failed for want of them. Run again after
+the views, it passes in all nine sessions, with its guard checking 4,099
+clock nets: ``clk`` 2.524 ns of insertion and 0.531 ns of skew, ``ring_clk``
+1.463 and 0.380 ns, ``tck`` 1.238 and 0.402 ns, worst clock slew 0.268 ns
+(func, slow). The ECO's ``ring_clk`` balance took its skew from 0.673 to
+0.380 ns. ``check_ir_bist`` and the second ``check_ir`` had not finished when
+this record was written. ``make signoff`` was not run as one command: its
+parts ran side by side from the same checkout and stamps, to fit the
+session.
 
 Next
 ----

@@ -240,7 +240,7 @@ extracted parasitics, are in the record of each run that reached them.
    * - `route_8 <route_8.rst>`_
      - a11e686 (two first builds of 122f2c8 and ea70639 stopped in global routing)
      - sign-off
-     - -1.88 / -1.88 / passes, sign-off, extracted (-1.67 func at global route)
+     - -1.88 / -1.88 / -1.12 sign-off, extracted, shift with the current SDC (-1.67 func at global route)
      - -33.8 sign-off
      - passes in every mode at slow and fast (sign-off)
      - 0 (50 rounds in each route)

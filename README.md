@@ -14,15 +14,15 @@ Release 1.0 of the block is commit f4487be (run route_6), and it is **not
 signed off**. The main line has since been built in full as run route_8, from
 a clean checkout of commit a11e686 through detailed routing, the ECO and
 sign-off, and it is not signed off either. Its sign-off ends in SIGNOFF OPEN,
-with setup and electrical open and listed in `signoff/pending`. Hold in every
-mode and corner and the shift mode's setup, open in route_6, now pass. The
+with setup and electrical open and listed in `signoff/pending`, and
+`constrained` failed on a shift constraint that has since been taken back
+(run route_8). Hold in every mode and corner, open in route_6, now passes. The
 targets below are route_8's unless a row names another run. The picture is
 route_8 after routing.
 
 Against route_6, route_8 carries the stereo scan's stop decision from the last
 window's ceiling and a copy of the data register, clock gate enables from
-registers, `scan_en`'s shift budget held against each clock's own registers,
-the clock tree's nets named apart from their cells, the ECO's net renaming,
+registers, the clock tree's nets named apart from their cells, the ECO's net renaming,
 `ring_clk` balance and typical-corner repair, and a global route that stops
 its rip-up after 50 rounds. The axial size lookup and the zone enable buffers
 of route_7 are out again, because every build with them stalled in global
@@ -43,25 +43,25 @@ Measured figures are route_8's unless the row names another source. Rows marked 
 | placed setup slack, func and bist | -0.43 ns | -0.13 ns | detailed placement | met |
 | setup, func and bist, slow corner | 0 ns | -1.88 ns, 79 endpoints, TNS -33.8 ns, worst on the axial gather's size compare (route_6: -1.49 ns, 196 endpoints, TNS -53.6 ns) | sign-off slack | open |
 | hold, every mode, slow and fast | 0 ns | passes (route_6: -0.003 ns at fast on one scan data pin) | sign-off slack | met |
-| shift setup and recovery | 0 ns | passes (route_6: setup -0.335 ns on `scan_en` to the `tdo` register) | sign-off slack | met |
-| insertion delay, every clock, mode and corner | 3.0 ns | 2.32 ns (`clk`, slow), 1.70 ns (`ring_clk`); route_2: 4.31 ns | `check_clocks` | met |
-| skew, every clock, mode and corner | 0.6 ns | 0.655 ns (`clk`) and 0.673 ns (`ring_clk`) at slow, within the limit at typical and fast (route_2: 0.92 ns) | `check_clocks` | open |
+| shift setup and recovery | 0 ns | setup -1.12 ns on `scan_en` to the `tdo` register with the shift SDC of the main line (route_6: -0.335 ns); hold and recovery pass | sign-off slack, run of its own on route_8 | open |
+| insertion delay, every clock, mode and corner | 3.0 ns | 2.52 ns (`clk`, slow), 1.46 ns (`ring_clk`); route_2: 4.31 ns | `check_clocks` | met |
+| skew, every clock, mode and corner | 0.6 ns | 0.531 ns (`clk`), 0.380 ns (`ring_clk`), 0.402 ns (`tck`) at slow (route_6: 0.655 and 0.673 ns) | `check_clocks` | met |
 | clock-pin slew | 150 ps at typical | within the limit on every clock pin | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance pins over at slow (worst 4.14 ns, 680 fF against 600 fF), one macro BIST enable pin over the typical and fast slew limits (route_6: 25, 2, 6 and 3) | sign-off electrical | open |
-| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.55 mV VDD, 4.46 mV VSS at 34.3 mW (27.44 mW workload) | `check_ir` | met |
-| static IR drop at workload power, sign-off | 1.6% | 0.300% (3.60 mV) VDD, 0.293% VSS at 27.14 mW | sign-off ir | met |
-| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 17 power and 49 clock-crowded bins at the zone taps, with no drop hot spot | `check_ir` | met |
-| workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` | met |
-| static IR drop of the self-test run | reported | 1.29 mV (0.107%), VSS | `check_ir_bist` | reported |
-| idle power against workload power | 15% | 13.24% (3.14 of 23.70 mW, standard cells, typical) | `check_power` | met |
+| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.56 mV VDD, 4.31 mV VSS at 1.25 times 27.33 mW | `check_ir` (views stage) | met |
+| static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.289% VSS at 27.08 mW | sign-off ir | met |
+| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 24 power and 45 clock-crowded bins, with no drop hot spot | `check_ir` | met |
+| workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
+| static IR drop of the self-test run | reported | route_6: 1.29 mV (0.107%), VSS | `check_ir_bist` | reported |
+| idle power against workload power | 15% | 13.88% (standard cells, typical) | `check_power` | met |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
 | scan shift through all 8 chains | passes | passes, 10,020 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
 | TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
 | clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
-| routing, antennas | clean | 0 opens, 0 shorts, 0 router violations, 0 antenna nets | sign-off routing, antenna | met |
-| DRC, LVS (kit decks) | clean | 0 markers of 590 rules, LVS clean | sign-off drc, lvs | met |
-| hand-off views | built and checked | LEF checked, timing models within 0.5 ps of the database | `make views`, `check_lef`, `check_timing_model` | met |
+| routing, antennas | clean | sign-off routing and antenna pass (0 opens, 0 shorts, 0 router violations) | sign-off routing, antenna | met |
+| DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes), LVS clean | sign-off drc, lvs | met |
+| hand-off views | built and checked | LEF checked, timing models within 0.5 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
 | standard cells at synthesis, without buffers | about 33,000 (requirements); about 58,000 (corrected plan) | 58,016 (route_6: 57,745) | synthesis | over the requirements |
 
 ## Closed and open
@@ -71,8 +71,8 @@ reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
 self-checking bench with full coverage and mutants, which fails by itself on
 a latency over 28 cycles or a fit rate over 4.0, the constraints of the three
 modes with every crossing listed, the fixed outline, the Metal5 row straps,
-the designed clock tree of `clk` within its insertion limit, hold in every
-mode and corner, the shift mode's timing, routing, DRC, LVS and antennas clean, the memory self-test on the final netlist, the power-virus
+the designed clock tree within its insertion and skew limits, hold in every
+mode and corner, routing, DRC, LVS and antennas clean, the memory self-test on the final netlist, the power-virus
 IR check per rail at 1.25 times with its maps and no drop hot spot left, the
 hand-off views with their checks, and the integration notes.
 
@@ -86,11 +86,10 @@ Open, each listed in `signoff/pending` with its figure:
   The best routed figure is still route_6's -1.49 ns. Routed builds route_1,
   route_2, route_6 and route_8 and the changes judged at global routing in
   route_3 to route_5 and route_7 have not closed it.
+- Shift-mode setup on `scan_en` to the `tdo` register, -1.12 ns.
 - Slew and capacitance on 6 long nets that the ECO's single round leaves
   after its full detailed route, and one macro BIST enable pin over its
   typical and fast slew limits.
-- Clock skew at the slow corner (route_6: `clk` 0.655 ns, `ring_clk` 0.673 ns),
-  not measured again on route_8 in this session.
 - The block size against the requirements' figure (58,016 cells against about
   33,000; the plan corrects it to about 58,000).
 
