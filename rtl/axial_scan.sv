@@ -9,6 +9,8 @@ module axial_scan (
   // INDEX AND MACRO
   output logic [4:0]  lookup_superstrip,
   input  logic [8:0]  lookup_start,
+  output logic [3:0]  size_superstrip,
+  input  logic [8:0]  size_end,
   output logic        read_valid,
   output logic [8:0]  read_address,
   input  logic [13:0] read_position,
@@ -28,7 +30,6 @@ module axial_scan (
 );
 
   logic       sizing;            // the end of the superstrip is being looked up
-  logic [4:0] next_superstrip;
   logic [8:0] first_slot;
   logic [8:0] span;
   logic [3:0] issued;
@@ -39,10 +40,10 @@ module axial_scan (
   logic [2:0] data_index;
 
   // SUPERSTRIP SIZE
-  // The index is looked up twice, for the start of the superstrip in the
-  // launch cycle and for the start of the next one in the cycle after.
-  assign lookup_superstrip = launch ? {1'b0, superstrip} : next_superstrip;
-  assign span              = lookup_start - first_slot;
+  // The start of the superstrip is looked up in the launch cycle, and its end
+  // in the cycle after, by a lookup of its own from a register.
+  assign lookup_superstrip = {1'b0, superstrip};
+  assign span              = size_end - first_slot;
 
   // READS
   // The first two reads go out before the size is known, and their data is
@@ -78,7 +79,7 @@ module axial_scan (
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      next_superstrip <= {1'b0, superstrip} + 5'd1;
+      size_superstrip <= superstrip;
       first_slot      <= lookup_start;
     end
     if (read_valid) begin

@@ -110,6 +110,8 @@ module front_end (
   // HIT-BUFFER PORTS OF THE GATHER
   logic [4:0][4:0]  axial_lookup_superstrip;
   logic [4:0][8:0]  axial_lookup_start;
+  logic [4:0][3:0]  axial_size_superstrip;
+  logic [4:0][8:0]  axial_size_end;
   logic [4:0]       axial_read_valid;
   logic [4:0][8:0]  axial_read_address;
   logic [4:0][13:0] axial_read_position;
@@ -218,6 +220,8 @@ module front_end (
       .lookup_start      (axial_lookup_start[l]),
       .lookup_next       (),
       .lookup_count      (),
+      .size_superstrip   (axial_size_superstrip[l]),
+      .size_end          (axial_size_end[l]),
       /* verilator lint_on PINCONNECTEMPTY */
       .bist_enable       (bist_enable[l]),
       .bist_access       (bist_access),
@@ -252,6 +256,8 @@ module front_end (
       .lookup_start      (stereo_lookup_start[s]),
       .lookup_next       (stereo_lookup_next[s]),
       .lookup_count      (stereo_lookup_count[s]),
+      .size_superstrip   (4'd0),
+      .size_end          (),
       .bist_enable       (bist_enable[5 + s]),
       .bist_access       (bist_access),
       .bist_write        (bist_write),
@@ -331,6 +337,8 @@ module front_end (
     .busy                     (gather_busy),
     .axial_lookup_superstrip  (axial_lookup_superstrip),
     .axial_lookup_start       (axial_lookup_start),
+    .axial_size_superstrip    (axial_size_superstrip),
+    .axial_size_end           (axial_size_end),
     .axial_read_valid         (axial_read_valid),
     .axial_read_address       (axial_read_address),
     .axial_read_position      (axial_read_position),

@@ -16,6 +16,8 @@ module gather (
   // AXIAL HIT BUFFERS
   output logic [4:0][4:0]      axial_lookup_superstrip,
   input  logic [4:0][8:0]      axial_lookup_start,
+  output logic [4:0][3:0]      axial_size_superstrip,
+  input  logic [4:0][8:0]      axial_size_end,
   output logic [4:0]           axial_read_valid,
   output logic [4:0][8:0]      axial_read_address,
   input  logic [4:0][13:0]     axial_read_position,
@@ -81,6 +83,8 @@ module gather (
       .superstrip         (pattern_word[4 * l +: 4]),
       .lookup_superstrip  (axial_lookup_superstrip[l]),
       .lookup_start       (axial_lookup_start[l]),
+      .size_superstrip    (axial_size_superstrip[l]),
+      .size_end           (axial_size_end[l]),
       .read_valid         (axial_read_valid[l]),
       .read_address       (axial_read_address[l]),
       .read_position      (axial_read_position[l]),

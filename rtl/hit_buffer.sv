@@ -28,6 +28,8 @@ module hit_buffer #(
   output logic [8:0]  lookup_start,
   output logic [8:0]  lookup_next,         // start of the superstrip above
   output logic [8:0]  lookup_count,
+  input  logic [3:0]  size_superstrip,     // registered, for the end of its superstrip
+  output logic [8:0]  size_end,
 
   // SELF-TEST
   input  logic        bist_enable,
@@ -121,6 +123,10 @@ module hit_buffer #(
   end
 
   assign lookup_next = road_next[lookup_superstrip[3:0]];
+
+  // The end of a superstrip has a lookup of its own, so that the gather's size
+  // compare starts from a register and not from the pattern word.
+  assign size_end = road_next[size_superstrip];
 
   // MACRO
   assign memory_address = read_valid ? read_address : {write_bank, write_count[7:0]};
