@@ -71,10 +71,7 @@ module enumerator #(
   logic [5:0]           combination_next;
   logic                 last_next;
   logic                 active_cap;
-  logic [7:0][13:0]     coordinate;
-  logic [4:0][7:0][13:0] active_axial;
-  logic [2:0][7:0][2:0]  active_point_axial;
-  logic [2:0][7:0][13:0] active_point_stereo;
+  logic [1:0][MULTS_PER_COLUMN-1:0][13:0] slot_coordinate;
 
   // COMBINATION CAP
   // N > 64 is tested as n0 n1 n2 n3 > floor(64 / n4), which needs no
@@ -220,37 +217,33 @@ module enumerator #(
 
   // COORDINATE SELECTION
   // On a paired layer the candidate is a space point, whose axial position
-  // is found through its axial candidate index.
-  assign active_axial        = group_slot ? slot_axial[1] : slot_axial[0];
-  assign active_point_axial  = group_slot ? slot_point_axial[1] : slot_point_axial[0];
-  assign active_point_stereo = group_slot ? slot_point_stereo[1] : slot_point_stereo[0];
+  // is found through its axial candidate index. Each slot is read on its own
+  // and the slot is chosen last, on the two lanes only. With the slot chosen
+  // first, group_slot drove a thousand store bits and came out as a chain of
+  // nine fanout buffers ahead of the fit array's coordinates (route_8).
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [7:0][13:0] coordinate;
 
-  for (genvar stereo = 0; stereo < 3; stereo++) begin : g_paired
-    logic [7:0][2:0]  point_axial;
-    logic [7:0][13:0] point_stereo;
-    logic [7:0][13:0] axial;
-    logic [2:0]       axial_entry;
+    for (genvar stereo = 0; stereo < 3; stereo++) begin : g_paired
+      logic [2:0] axial_entry;
 
-    assign point_axial            = active_point_axial[stereo];
-    assign point_stereo           = active_point_stereo[stereo];
-    assign axial                  = active_axial[2 * stereo];
-    assign axial_entry            = point_axial[index[2 * stereo]];
-    assign coordinate[2 * stereo] = axial[axial_entry];
-    assign coordinate[5 + stereo] = point_stereo[index[2 * stereo]];
-  end
+      assign axial_entry            = slot_point_axial[slot][stereo][index[2 * stereo]];
+      assign coordinate[2 * stereo] = slot_axial[slot][2 * stereo][axial_entry];
+      assign coordinate[5 + stereo] = slot_point_stereo[slot][stereo][index[2 * stereo]];
+    end
 
-  for (genvar layer = 1; layer < 5; layer += 2) begin : g_unpaired
-    logic [7:0][13:0] axial;
+    for (genvar layer = 1; layer < 5; layer += 2) begin : g_unpaired
+      assign coordinate[layer] = slot_axial[slot][layer][index[layer]];
+    end
 
-    assign axial             = active_axial[layer];
-    assign coordinate[layer] = axial[index[layer]];
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < MULTS_PER_COLUMN; lane++) begin
-      group_coordinate[lane] = coordinate[MULTS_PER_COLUMN * int'(group) + lane];
+    always_comb begin
+      for (int lane = 0; lane < MULTS_PER_COLUMN; lane++) begin
+        slot_coordinate[slot][lane] = coordinate[MULTS_PER_COLUMN * int'(group) + lane];
+      end
     end
   end
+
+  assign group_coordinate = group_slot ? slot_coordinate[1] : slot_coordinate[0];
 
   // TRACK FIELDS
   always_ff @(posedge clk) begin
