@@ -10,8 +10,12 @@ setattr -unset init
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
+# The generic ABC pass is left out. It maps for area without timing and turns the
+# carry trees of the adders into chains (run fit_products), which the mapping below
+# cannot undo. Without it the fit products, the accumulator sums and the chi-square
+# square had 0.8 to 1.1 ns more slack on the wire-free netlist, for 2% more area.
 synth -top $design -flatten -run :fine
-synth -top $design -run fine:check
+synth -top $design -run fine:check -noabc
 opt_clean -purge
 
 # Register names follow the RTL, so that equivalence and reports can match them.
