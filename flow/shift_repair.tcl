@@ -18,6 +18,34 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design
+
+# TDO SCAN ENABLE
+# The tdo register captures on the falling edge of tck, so scan_en has half a shift
+# period less to reach it than any other flop, about 2 ns after its 16 ns budget. The
+# tree that fans scan_en out to every chain took 3.2 ns there (route_8: -1.12 ns), so
+# once the tree is built this register's enable takes a buffer of its own from the port.
+set block [ord::get_db_block]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set tdo_register [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets [[[$block findBTerm tdo] getNet] getName]] -filter "direction == output"]]]
+while {[string match *buf* [get_property [get_cells $tdo_register] ref_name]]} {
+  set input_net [get_nets -of_objects [get_pins $tdo_register/A]]
+  set tdo_register [get_full_name [get_cells -of_objects [get_pins -of_objects $input_net -filter "direction == output"]]]
+}
+set tdo_enable [[$block findInst $tdo_register] findITerm SCE]
+if {$tdo_enable eq "NULL"} {
+  error "tdo register $tdo_register has no scan enable"
+}
+set tdo_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] tdo_scan_enable]
+$tdo_buffer setLocation {*}[[$block findInst $tdo_register] getLocation]
+$tdo_buffer setPlacementStatus PLACED
+set tdo_enable_net [odb::dbNet_create $block tdo_scan_enable]
+[$tdo_buffer findITerm A] connect $scan_enable_net
+[$tdo_buffer findITerm X] connect $tdo_enable_net
+$tdo_enable disconnect
+$tdo_enable connect $tdo_enable_net
+puts "tdo register $tdo_register: scan enable from the port through tdo_scan_enable"
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_iterations $repair_iterations
 detailed_placement
 check_placement -verbose
