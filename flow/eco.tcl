@@ -323,6 +323,31 @@ proc size_extracted_violators {} {
   read_corner_parasitics $routed_parasitics 1.0
 }
 
+# MACRO INPUTS
+# Self-test controls and data reach the macros from the controller in band U, several
+# hundred micrometres away, and a strong driver at the far end cannot bring the wire's
+# slew under the macros' limits at typical and fast (route_8: S0's A_BIST_MEN at
+# 0.676 ns slow and 0.530 ns typical). Such a pin gets a buffer at the pin.
+proc buffer_macro_inputs {} {
+  global eco_macro_input_slew eco_macro_input_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set targets {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $eco_macro_input_slew} {
+      lappend targets $pin
+    }
+  }
+  foreach pin $targets {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $eco_macro_input_buffer -load_pins $pin -location $location \
+      -buffer_name macro_input -net_name macro_input
+  }
+  puts "Macro inputs buffered at the pin: [llength $targets]"
+}
+
 # Clock cells, macros and cells held by dont_touch are left to their own steps.
 proc sizable_driver {pin} {
   global balance_delay_names
@@ -367,6 +392,7 @@ proc step_up_drive {inst} {
 proc func_repairs {} {
   global eco_slew_margin eco_cap_margin setup_margin eco_setup_iterations hold_margin repair_iterations
   size_extracted_violators
+  buffer_macro_inputs
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
     -max_iterations $eco_setup_iterations

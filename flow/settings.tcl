@@ -219,6 +219,13 @@ set eco_cap_margin 50
 # extraction raised by that much.
 set eco_route_spread 1.2
 
+# Macro inputs. The SRAM input pins allow 0.595 ns of slew at slow, 0.476 ns at typical
+# and 0.38 ns at fast, and the faster corners' slews were 0.78 and 0.63 times the slow
+# one on route_8's self-test enable of S0. A pin over the slow limit less the slew
+# margin gets a buffer of its own beside the macro.
+set eco_macro_input_slew 0.476 ;# ns at slow
+set eco_macro_input_buffer sg13g2_buf_4
+
 # Clock gate enables. The setup requirement of sg13g2_slgcp_1 at the slow corner is
 # 0.17 ns with a sharp enable, 0.27 ns at 0.3 ns of slew and 0.45 ns at 1 ns (for
 # 0.1 ns of clock slew, the worse edge). The limit keeps it within 0.1 ns of the sharp value.
