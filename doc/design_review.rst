@@ -172,8 +172,8 @@ the run or check that covers it. Bench runs are named as in the verification not
      - Each gate drives its registers through two leaf levels whose loads
        spread over at most 250 and 80 um, so no leaf net is long. The trial
        read 69 ps at the register clock pins at slow.
-     - clock_tree_3 (placement parasitics); slew at every clock-tree pin of an
-       extracted tree not yet run
+     - clock_tree_3 (placement parasitics); route_8, sign-off ``clocks`` on
+       the extracted tree (45 ps worst at typical)
    * - C2
      - Skew taken as the spread within one late analysis leaves out the derate
        on the unshared part: the self-test address register behind two gates
@@ -183,10 +183,10 @@ the run or check that covers it. Bench runs are named as in the verification not
      - major
      - The project's check takes the larger spread of the late and early
        analyses with the 5% derates. The trial's skew is 0.39 ns at slow on
-       placement parasitics and 0.41 ns on route_3's placement. Still to be
-       measured on an extracted tree.
-     - clock_tree_3, route_4 (global route); ``check_clocks`` and sign-off on
-       a routed tree not yet run
+       placement parasitics and 0.41 ns on route_3's placement, and 0.531 ns
+       on route_8's extracted tree.
+     - clock_tree_3, route_4 (global route); route_8, ``check_clocks`` on the
+       extracted tree (0.531 ns at slow)
    * - C3
      - A gate at its tap is clocked about 1 ns before the registers that
        launch its enable, and each clone's enable must reach up to 1.7 mm
@@ -215,7 +215,7 @@ the run or check that covers it. Bench runs are named as in the verification not
      - minor
      - Hold is repaired after the tree stage and again on the extracted
        design in the ECO stage.
-     - hold at fast in ``shift`` and ``func`` on a routed design, not yet run
+     - route_8, sign-off hold at fast in every mode (+0.026 ns)
    * - C6
      - Section Clock gating of the plan still described the stock tree that
        the budget replaces.
