@@ -12,18 +12,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-
-# FIT ARRAY REGION
-# The region only guides global placement. With its 23,000 cells in one group the
-# legalizer ran for over a quarter of an hour without an end, so it is removed and
-# the cells are legalized from where global placement put them.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
