@@ -704,8 +704,10 @@ Cell count
 The requirements give about 33,000 standard cells. The flat synthesis gives
 57,566 (run route_3), with the window edges of the stereo scan 57,736
 (run route_5), and with the stop decision of the scan and the registered gate
-enables 58,007 (run route_8). The planned size is corrected to about 58,000 cells, of
-which about 9,200 are tie cells. The breakdown below comes from a synthesis
+enables 58,007 (run route_8). The axial size lookup, the enumerator's per-slot
+selection and the synthesis without the generic ABC pass, which keeps the
+adders' carry trees, bring it to 61,346 (run route_9). The planned size is
+corrected to about 61,000 cells, of which about 9,200 are tie cells. The breakdown below comes from a synthesis
 of the RTL of route_3 with the module hierarchy kept (``flow/synth_units.tcl``,
 same mapping), which cannot share logic across units and so counts 61,763
 cells in all. Its figures are estimates for the flat netlist.
