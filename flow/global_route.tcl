@@ -15,11 +15,15 @@ file mkdir $report_dir
 # The north-east mouth of the crossing, beside A3's west edge, and P1's pin edge keep
 # a few cells one track over. route_6 cleared them within the stock 50 rip-up rounds,
 # while later placements did not clear them in 200 (route_7, route_8), and the router
-# then ran for over 40 minutes. Both routes therefore stop after 50 rounds and keep
-# what is left for the detailed router, and the congestion reports list it.
+# then ran for over 40 minutes. The last route, which the detailed router takes,
+# therefore stops after 50 rounds and keeps what is left, and its congestion report
+# lists it. The routes before it only give the repairs their parasitics, and stop
+# after 10 rounds. In route_9 the incremental route after the electrical repair,
+# which had no limit of its own, was still ripping up after 40 minutes.
 set congestion_iterations 50
+set repair_route_iterations 10
 pin_access
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
+global_route -congestion_iterations $repair_route_iterations -allow_congestion \
   -congestion_report_file $report_dir/global_route_first_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -29,7 +33,7 @@ report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $repair_route_iterations -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_iterations $route_repair_iterations
