@@ -246,3 +246,12 @@ extracted parasitics, are in the record of each run that reached them.
      - 0 (50 rounds in each route)
      - see the record
      - 2.72 with the macros (78%)
+   * - `fit_region <fit_region.rst>`_
+     - f9c0441, 98df9d4 (both reverted)
+     - detailed placement
+     - -0.59 at global placement, -1.10 at detailed placement (ideal clocks)
+     - -2.79, -14.04
+     - not judged
+     - not run
+     - not run
+     -
