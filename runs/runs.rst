@@ -255,3 +255,12 @@ extracted parasitics, are in the record of each run that reached them.
      - not run
      - not run
      -
+   * - `route_9 <route_9.rst>`_
+     - e4bf7e9 to shift repair, 2c19d57 for global routing
+     - global route, stopped in antenna repair
+     - -2.67 func at the first global route, before repair
+     - -600 at the shift repair stage (placement parasitics)
+     - not judged
+     - 898 gcells after the first route (10 rounds), 24 after the last (50)
+     - not run
+     - 2.69 with the macros (77%, shift repair stage)

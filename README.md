@@ -11,26 +11,29 @@ corner.
 <img src="runs/route_8_layout.png" width="360" alt="routed layout of route_8">
 
 Release 1.0 of the block is commit f4487be (run route_6), and it is **not
-signed off**. The main line has since been built in full as run route_8, from
-a clean checkout of commit a11e686 through detailed routing, the ECO and
-sign-off, and it is not signed off either. Its sign-off ends in SIGNOFF OPEN,
-with setup and electrical open and listed in `signoff/pending`, and
-`constrained` failed on a shift constraint that has since been taken back
-(run route_8). Hold in every mode and corner, open in route_6, now passes. The
-targets below are route_8's unless a row names another run. The picture is
-route_8 after routing.
+signed off**. The latest build through sign-off is run route_8, from a clean
+checkout of commit a11e686, and it is not signed off either. Its sign-off ends
+in SIGNOFF FAIL: `constrained` failed on a shift constraint that has since
+been taken back, and setup and electrical are open and listed in
+`signoff/pending`. Hold in every mode and corner passes. The targets below
+are route_8's unless a row names another run. The picture is route_8 after
+routing.
 
-Against route_6, route_8 carries the stereo scan's stop decision from the last
-window's ceiling and a copy of the data register, clock gate enables from
-registers, the clock tree's nets named apart from their cells, the ECO's net renaming,
-`ring_clk` balance and typical-corner repair, and a global route that stops
-its rip-up after 50 rounds. The axial size lookup and the zone enable buffers
-of route_7 are out again, because every build with them stalled in global
-routing (run route_8).
+The main line has moved on from route_8 with changes aimed at route_8's setup
+classes and electrical misses: the axial size lookup back, the enumerator's
+coordinate selection per slot, synthesis without the generic ABC pass, a scan
+enable buffer of its own for the `tdo` register, and a buffer at each macro
+input whose slew nears its limit. Its build, run route_9, took the axial
+gather's count and the fit array's coordinates off the failing list after
+the clock tree stage, and brought the products, chi-square and results within
+0.4 ns there. It stopped in global routing: the design is congested beside
+A3's west edge and over the east macro rows, and the antenna repair's route
+did not end. route_9 therefore has no routed figures, and the table below
+stays route_8's.
 
 ## Targets
 
-Measured figures are route_8's unless the row names another source. Rows marked route_6 were not measured again on route_8 in this session.
+Measured figures are route_8's unless the row names another source. Rows marked route_6 were not measured again on route_8.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -62,7 +65,7 @@ Measured figures are route_8's unless the row names another source. Rows marked 
 | routing, antennas | clean | sign-off routing and antenna pass (0 opens, 0 shorts, 0 router violations) | sign-off routing, antenna | met |
 | DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes), LVS clean | sign-off drc, lvs | met |
 | hand-off views | built and checked | LEF checked, timing models within 0.5 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
-| standard cells at synthesis, without buffers | about 33,000 (requirements); about 58,000 (corrected plan) | 58,016 (route_6: 57,745) | synthesis | over the requirements |
+| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 58,016 (route_6: 57,745; main line 61,346, route_9) | synthesis | over the requirements |
 
 ## Closed and open
 
@@ -79,22 +82,30 @@ hand-off views with their checks, and the integration notes.
 Open, each listed in `signoff/pending` with its figure:
 
 - Setup in func and bist at the slow corner, -1.88 ns over 79 endpoints
-  (route_8). The axial gather's size compare behind the pattern word is the
-  worst; its fix, a size lookup of its own, was taken out because the builds
-  that carried it stalled in global routing. Then the fit array's coordinate
-  broadcast, the products and the chi-square squares, each within -0.97 ns.
-  The best routed figure is still route_6's -1.49 ns. Routed builds route_1,
-  route_2, route_6 and route_8 and the changes judged at global routing in
-  route_3 to route_5 and route_7 have not closed it.
-- Shift-mode setup on `scan_en` to the `tdo` register, -1.12 ns.
+  (route_8), worst on the axial gather's size compare behind the pattern
+  word, then the fit array's coordinate broadcast, the products and the
+  chi-square squares, each within -0.97 ns. The best routed figure is still
+  route_6's -1.49 ns. The main line fixes the first two classes and narrows the
+  next three at the clock tree stage (route_9), but it has not been routed.
+- Global routing of the main line: congestion beside A3's west edge and over
+  the east macro rows, and an antenna repair whose route did not end
+  (route_9).
+- Shift-mode setup on `scan_en` to the `tdo` register, -1.12 ns in route_8.
+  The main line gives that register a scan enable buffer of its own, judged
+  at the shift repair stage only.
 - Slew and capacitance on 6 long nets that the ECO's single round leaves
-  after its full detailed route, and one macro BIST enable pin over its
-  typical and fast slew limits.
-- The block size against the requirements' figure (58,016 cells against about
-  33,000; the plan corrects it to about 58,000).
+  after its full detailed route, and one macro self-test enable pin over its
+  typical and fast slew limits (route_8). The main line's ECO buffers such
+  macro pins, and has not run on a routed build.
+- One `make signoff` from a clean checkout has not been run to its end. Every
+  sign-off figure comes from a `signoff run` started beside the views and
+  the own checks (route_8).
+- The block size against the requirements' figure (61,346 cells on the main
+  line against about 33,000; the plan corrects it to about 61,000).
 
-The run records in `runs/` give the causes and the next steps: `route_8` for
-the latest build, `route_6` for release 1.0.
+The run records in `runs/` give the causes and the next steps: `route_9` for
+the main line, `route_8` for the latest routed build, `route_6` for release
+1.0.
 
 ## Using it
 
