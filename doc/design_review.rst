@@ -99,7 +99,7 @@ the run or check that covers it. Bench runs are named as in the verification not
      - medium
      - The self-test runs one macro of each row at a time, in four groups.
      - bench ``mbist``; static IR drop of the self-test run (``make
-       check_ir_bist``, 0.237% on route_2)
+       check_ir_bist``, 0.237% on route_2, 0.104% on route_8)
    * - R12
      - With 8-bit start addresses a superstrip holding all 256 clusters of a
        bank ends at address 0 and reads as empty.

@@ -33,7 +33,7 @@ stays route_8's.
 
 ## Targets
 
-Measured figures are route_8's unless the row names another source. Rows marked route_6 were not measured again on route_8.
+Measured figures are route_8's unless the row names another source. Figures in parentheses are earlier runs', for comparison.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -55,7 +55,7 @@ Measured figures are route_8's unless the row names another source. Rows marked 
 | static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.289% VSS at 27.08 mW | sign-off ir | met |
 | drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 24 power and 45 clock-crowded bins, with no drop hot spot | `check_ir` | met |
 | workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
-| static IR drop of the self-test run | reported | route_6: 1.29 mV (0.107%), VSS | `check_ir_bist` | reported |
+| static IR drop of the self-test run | reported | 1.25 mV (0.104%) on each rail at 8.40 mW (route_6: 1.29 mV) | `check_ir_bist` | reported |
 | idle power against workload power | 15% | 13.88% (standard cells, typical) | `check_power` | met |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
 | scan shift through all 8 chains | passes | passes, 10,020 flops | `check_scan` | met |
