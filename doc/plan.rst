@@ -682,7 +682,11 @@ Axial and road pins enter band U on the west edge, stereo pins band L, and
 tracks leave band L on the east edge. The crossing carries the clock root, the
 unit gates and the signals between the bands, and holds no large logic. The
 candidate store and enumerator sit in band L at the crossing's south mouth,
-beside the fit array, which lies between K0 above and K1, K2 below.
+beside the fit array, which lies between K0 above and K1, K2 below. No
+placement constraint holds them there yet, and in route_8 and route_9 the
+placer put most of the store in band U beside the gather, so that the
+coordinates cross to band L instead of the gather's writes. A placement region
+for the fit array was tried and taken back (run fit_region).
 
 Main sizes
 ..........
