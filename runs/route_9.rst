@@ -124,6 +124,17 @@ enumerator lies above route_8. Each figure is one placement, and route_8's
 record found the count moving from placement to placement, so the split is
 rough.
 
+At detailed placement both builds route globally without overflow in the
+flow's route check (``make route_check``, one route of up to 50 rounds):
+route_8 in 3.7 minutes and route_9 in 3.6, with 4.99 and 5.10 m of wire and
+Metal5, the only signal layer over the macros, at 25.0% and 28.5% of its
+capacity. The overflow comes after the clock tree stage, which adds the
+trunk's wide-rule nets, about 3,500 clock cells and 1,150 to 1,270 hold
+buffers in both builds. The picture is route_9's route check.
+
+.. image:: route_9_placed_congestion.png
+   :width: 480
+
 Setup by class
 ..............
 
