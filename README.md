@@ -23,10 +23,10 @@ The main line has moved on from route_8 with changes aimed at route_8's setup
 classes and electrical misses: the axial size lookup back, the enumerator's
 coordinate selection per slot, synthesis without the generic ABC pass, a scan
 enable buffer of its own for the `tdo` register, and a buffer at each macro
-input whose slew nears its limit. Its build, run route_9, took the axial
-gather's count and the fit array's coordinates off the failing list after
-the clock tree stage, and brought the products, chi-square and results within
-0.4 ns there. It stopped in global routing: the design is congested beside
+input whose slew nears its limit. Its build, run route_9 (commit e4bf7e9 to
+the shift repair, 2c19d57 for global routing), took the axial gather's count
+and the fit array's coordinates off the failing list after the clock tree
+stage, and brought the products, chi-square and results within 0.4 ns there. It stopped in global routing: the design is congested beside
 A3's west edge and over the east macro rows, and the antenna repair's route
 did not end. route_9 therefore has no routed figures, and the table below
 stays route_8's.
