@@ -95,34 +95,40 @@ Congestion by change
 ....................
 
 Each database below was routed with 10 rip-up rounds and congestion allowed,
-the probe of route_8's record, from the shift repair stage. Two builds were
-made for this: route_9 without the size lookup (e2, revert of 79a108e) and
-route_9 with the generic ABC pass (e1, revert of f8c80ce), both at 3
-threads.
+the probe of route_8's record, from the clock tree or the shift repair stage.
+Two builds were made for this: route_9 without the size lookup (e2, revert of
+79a108e) and route_9 with the generic ABC pass (e1, revert of f8c80ce), both
+at 3 threads. The probe routes without the stage's pin access step, so its
+count for route_9 differs from the stage's first route (898).
 
 .. list-table:: gcells over capacity after 10 rounds
    :header-rows: 1
 
    * - build
-     - gcells over
+     - clock tree stage
+     - shift repair stage
      - where most lie
    * - route_8
+     - 192
      - 130
-     - A3's west edge, over S0 and A1
+     - over S0 and A1 at the west edge (x = 100 um), A3's west edge
    * - route_9 without the size lookup
+     - not run
      - 329
      - x = 1,400 to 1,600 um, y = 800 to 1,000 um (A3's west part)
    * - route_9 with the generic ABC pass
+     - not run
      - 484 (13 by three tracks or more)
      - x = 1,400 to 1,600 um, y = 800 to 1,400 um
    * - route_9
-     - 898
-     - x = 1,400 to 1,900 um, y = 600 to 1,000 um
+     - 460
+     - 473
+     - x = 1,400 to 1,600 um, y = 800 to 1,000 um
 
-The size lookup and the synthesis both add to it, and every build of the new
-enumerator lies above route_8. Each figure is one placement, and route_8's
-record found the count moving from placement to placement, so the split is
-rough.
+The size lookup adds to it, the synthesis change hardly, and every build of
+the new enumerator lies well above route_8, with its hot spot moved from the
+west edge to A3's west part. Each figure is one placement, and route_8's record
+found the count moving from placement to placement, so the split is rough.
 
 At detailed placement both builds route globally without overflow in the
 flow's route check (``make route_check``, one route of up to 50 rounds):
