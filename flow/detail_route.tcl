@@ -14,11 +14,12 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Violations left after routing get diodes in place of filler cells, and the nets
-# around them are routed again.
+# around them are routed again. The global route under them may keep a few gcells
+# over capacity, so the diode reroute allows congestion, as in the global route stage.
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
   if {![check_antennas]} break
   remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
   filler_placement $filler_cells
   global_connect
   detailed_route {*}$route_args

@@ -286,7 +286,10 @@ proc finish_edits {} {
     }
   }
   puts "Detailed wires removed from $cut changed nets, wide rule dropped on $rules_dropped"
-  global_route -end_incremental
+
+  # Gcells left over capacity by the global route stage would make this route rip up
+  # every net across them for up to 31 rounds. The detailed route below clears them.
+  global_route -end_incremental -allow_congestion
 }
 
 # EXTRACTED LOADS
@@ -587,7 +590,7 @@ proc route_and_fill {} {
   detailed_route {*}$route_args
   for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {![check_antennas]} break
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
     detailed_route {*}$route_args
   }
   check_antennas -report_file $report_dir/eco_antennas.rpt

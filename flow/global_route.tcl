@@ -59,8 +59,12 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/global_route_congestion.rpt
 
 # ANTENNAS
-# Diodes go in before the filler cells take the free sites.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Diodes go in before the filler cells take the free sites. The diode nets are routed
+# again incrementally, and without -allow_congestion that route rips up every net over
+# a gcell still over capacity, for up to 31 rounds: in route_9 it had not ended after
+# 58 minutes. The overflow left here is the detailed router's to clear, as above.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin \
+  -allow_congestion
 check_placement -verbose
 
 # FILLER CELLS
