@@ -264,3 +264,12 @@ extracted parasitics, are in the record of each run that reached them.
      - 898 gcells after the first route (10 rounds), 24 after the last (50)
      - not run
      - 2.69 with the macros (77%, shift repair stage)
+   * - `output_placement <output_placement.rst>`_
+     - 0f31e36 with a placement region or a move of the track output (neither kept)
+     - global placement (region), detailed placement (move)
+     - -11.99 at detailed placement after the move (route_9 -0.07)
+     - -381 after the move
+     - not judged
+     - not run
+     - not run
+     -
