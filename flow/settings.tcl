@@ -203,6 +203,10 @@ set clock_leaf_reach 150 ;# um from a leaf buffer to the centre of its registers
 set eco_setup_iterations 300 ;# on route_1: WNS -1.13 to -1.23 ns, TNS -294 to -273 ns
 set eco_rounds 1 ;# a second round repairs on the first round's extraction and routes again in full, about an hour
 
+# The ECO's full route. In route_10 it was down to 6 shorts after about a dozen
+# iterations, and its stubborn-tile iterations then took over an hour to reach 4.
+set eco_route_end_iteration 20
+
 # Corner scaling of the nominal extraction, as sign-off applies it (capacitance only)
 set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 

@@ -273,3 +273,12 @@ extracted parasitics, are in the record of each run that reached them.
      - not run
      - not run
      -
+   * - `route_10 <route_10.rst>`_
+     - route_9's build to the shift repair, then ``make signoff`` of 0f31e36
+     - ECO, in the antenna round of its detailed route
+     - -1.35 func at global route; -3.44 routed before the ECO (own STA, ECO's extraction); -0.573 by the ECO's setup repair
+     - -136 at global route
+     - -0.22 at global route; repaired in the ECO, not judged after it
+     - 898 gcells after the first route (10 rounds), 24 after the last (50); detailed route 0 violations
+     - 0 after the detailed route stage; ECO route 2 shorts before its antenna round
+     - 2.69 with the macros (77%, global route)
