@@ -22,14 +22,16 @@ routing.
 The main line has moved on from route_8 with changes aimed at route_8's setup
 classes and electrical misses: the axial size lookup back, the enumerator's
 coordinate selection per slot, synthesis without the generic ABC pass, a scan
-enable buffer of its own for the `tdo` register, and a buffer at each macro
-input whose slew nears its limit. Its build, run route_9 (commit e4bf7e9 to
-the shift repair, 2c19d57 for global routing), took the axial gather's count
-and the fit array's coordinates off the failing list after the clock tree
-stage, and brought the products, chi-square and results within 0.4 ns there. It stopped in global routing: the design is congested beside
-A3's west edge and over the east macro rows, and the antenna repair's route
-did not end. route_9 therefore has no routed figures, and the table below
-stays route_8's.
+enable buffer of its own for the `tdo` register, a buffer at each macro input
+whose slew nears its limit, and antenna reroutes that allow congestion. Its
+build, run route_10 (route_9's stages to the shift repair from e4bf7e9, then
+`make signoff` of 0f31e36), routed globally and in detail with no violation
+left, at -1.35 ns on global-route parasitics against route_8's -1.67 ns.
+Routed and extracted before the ECO it read -3.44 ns (route_8: -2.48 ns), on
+long nets between band U and band L. Its ECO's detailed route spent two hours
+on a few Metal4 shorts, and the build ended in the ECO's antenna round, so
+route_10 has no sign-off figures and the table below stays route_8's. The
+ECO's route now stops at 20 iterations (64f3837).
 
 ## Targets
 
@@ -82,30 +84,32 @@ hand-off views with their checks, and the integration notes.
 Open, each listed in `signoff/pending` with its figure:
 
 - Setup in func and bist at the slow corner, -1.88 ns over 79 endpoints
-  (route_8), worst on the axial gather's size compare behind the pattern
-  word, then the fit array's coordinate broadcast, the products and the
-  chi-square squares, each within -0.97 ns. The best routed figure is still
-  route_6's -1.49 ns. The main line fixes the first two classes and narrows the
-  next three at the clock tree stage (route_9), but it has not been routed.
-- Global routing of the main line: congestion beside A3's west edge and over
-  the east macro rows, and an antenna repair whose route did not end
-  (route_9).
+  (route_8). Three routed builds with different changes (route_6, route_8
+  and route_10) have not closed it, and the best sign-off figure is still
+  route_6's -1.49 ns. It is limited by nets between band U and band L that
+  detour round the macro rows, and by an ECO whose estimate reads 1.5 ns
+  better than the extraction after its full route. The cause lies in
+  placement: the candidate store and the track output drift into band U,
+  against the plan, and two trials to hold the output in band L failed on
+  the placer (runs route_10 and output_placement).
+- Global routing of the main line leaves 24 gcells over capacity beside A3's
+  west edge, which the detailed router clears (route_10).
 - Shift-mode setup on `scan_en` to the `tdo` register, -1.12 ns in route_8.
   The main line gives that register a scan enable buffer of its own, judged
   at the shift repair stage only.
 - Slew and capacitance on 6 long nets that the ECO's single round leaves
   after its full detailed route, and one macro self-test enable pin over its
   typical and fast slew limits (route_8). The main line's ECO buffers such
-  macro pins, and has not run on a routed build.
-- One `make signoff` from a clean checkout has not been run to its end. Every
-  sign-off figure comes from a `signoff run` started beside the views and
-  the own checks (route_8).
+  macro pins (57 in route_10's ECO), not yet judged on an extraction.
+- One `make signoff` from a clean checkout has not been run to its end: the
+  one of route_10 ended in its ECO. Every sign-off figure comes from a
+  `signoff run` started beside the views and the own checks (route_8).
 - The block size against the requirements' figure (61,346 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
-The run records in `runs/` give the causes and the next steps: `route_9` for
-the main line, `route_8` for the latest routed build, `route_6` for release
-1.0.
+The run records in `runs/` give the causes and the next steps: `route_10`
+for the main line, `route_8` for the latest build through sign-off, `route_6`
+for release 1.0.
 
 ## Using it
 
