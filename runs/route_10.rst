@@ -112,22 +112,135 @@ about a dozen iterations, all of them shorts on Metal4, and then went on in
 the router's stubborn-tile iterations, which cleared them only slowly: 4 were
 left at the 48th iteration, about two hours after the route began, when an
 iteration took eight minutes, and 2 when the router ended after its 60th
-iteration. Antenna repair then found 95 nets over the ratio and inserted 191
-diodes, and its detailed route started again from 4,952 violations. The build
-ended during that route, so route_10 has no ECO database, no final stage, no
-hand-off views and no sign-off run, and the ``make signoff`` of 0f31e36 did
-not reach its end.
+iteration. Three antenna rounds followed (95 nets and 191 diodes, 5 and 6, 1
+and 1), each with a detailed route that ended on the same two shorts. The
+stage took 187 minutes (route_8: 94). Its extraction after the route::
+
+   ECO after, func, slow: setup -1.882 ns, hold 0.107 ns, slew 62, capacitance 2, fanout 10
+   ECO after, func, fast: setup 2.218 ns, hold -0.015 ns, slew 10, capacitance 0, fanout 10
+   ECO after, func, typ: setup 1.192 ns, hold 0.029 ns, slew 10, capacitance 1, fanout 10
+
+route_8's ECO read -2.121 ns at slow, hold +0.088 ns at slow and -0.043 ns
+at fast, and 26 slew pins. The two shorts left are one net against both
+rails, on Metal5 at the lower edge of P1's Metal5 straps::
+
+   violation type: Short
+      srcs: net:VDD net:net24496
+      bbox = (1548.0200, 1353.1200) - (1548.2200, 1355.1200) on Layer Metal5
+   violation type: Short
+      srcs: net:VSS net:net24496
+
+The final stage took 158 s. The picture is route_10's final database.
+
+.. image:: route_10_layout.png
+   :width: 480
+
+Sign-off
+--------
+
+``make signoff`` started ``signoff run signoff/lemnos_tf.toml -j 6 --record``
+once the final stage was built, beside the views and the own checks::
+
+   SIGNOFF OPEN lemnos_tf (not signed off): 26 passed; open: slack, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -1.7662 ns, bist_expect$_DFF_PN0_/Q to
+     u_mbist.fail$_DFFE_PN0P_/D; 277 of 22118 endpoints miss, by 119.9 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.50075 ns,
+     u_back.u_output.read_pointer[0]$_DFFE_PN0P_/Q to track_data[47]; 16 of 79 endpoints miss
+   fail slew/func/slow_1p08V_125C: 27 pins over; worst
+     u_back.u_constants.g_macro[0].u_ram.u_ram/A_DIN[41] 1.759 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst axial_index[6]$_DFFE_PP_/Q
+     355.3 fF (at most 300)
+
+The bist mode reads the same as func. Everything else passes, among it
+routing (0 shorts, 0 router violations: the two markers of the ECO's route
+are not read as shorts by the sign-off router check, the kit's DRC deck or
+LVS), antennas, DRC, LVS, clocks (clock-pin slew 58 ps at typical against
+150 ps), IR drop (0.301% on VDD, 0.281% on VSS at 26.45 mW), power, the 24
+gate-level runs with the memory self-test, equivalence, crossings, coverage
+and mutants. ``runs/signoff.csv`` holds this run's figures.
+
+.. list-table:: sign-off against route_8
+   :header-rows: 1
+
+   * - item
+     - route_10
+     - route_8
+   * - setup, func and bist, slow
+     - -1.77 ns, 277 endpoints, TNS -119.9 ns
+     - -1.88 ns, 79 endpoints, TNS -33.8 ns
+   * - output budget, func and bist, slow
+     - -0.50 ns on 16 ``track_data`` bits
+     - passes
+   * - shift setup, slow
+     - +0.85 ns (``scan_en`` to ``tdo``)
+     - -1.12 ns with the same SDC
+   * - hold, every mode, slow and fast
+     - passes, +0.023 ns at fast
+     - passes
+   * - slew / capacitance pins over, slow
+     - 27 / 2, worst a K0 data input at 1.76 ns
+     - 4 / 2
+   * - IR drop at workload power, VDD
+     - 0.301% at 26.45 mW
+     - 0.301% at 27.08 mW
+
+Setup by class, own STA on sign-off's slow SPEF of the final database
+(func, the 400 worst endpoints; it reads the worst path 0.12 ns under
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ns)
+   * - stereo scans (``candidate_ceiling``, ``lower``, ``upper``, ``end_far``)
+     - 192
+     - -1.46
+   * - clock gating checks (index, store, output and fit gates)
+     - 86
+     - -1.31
+   * - memory self-test compare (``u_mbist.fail``, ``bist_status``)
+     - 3
+     - -1.88
+   * - chi-square squares
+     - 15
+     - -0.95
+   * - fit results
+     - 7
+     - -0.59
+   * - ``track_data`` ports
+     - 21
+     - -0.58
+   * - fit products
+     - 20
+     - -0.47
+   * - axial gather's count
+     - 7
+     - -0.36
+
+Against route_8 the axial gather's count went from -1.88 to -0.36 ns and the
+fit coordinates from -0.97 to -0.15 ns, the ``tdo`` scan enable closed the
+shift mode, and hold stayed met. The stereo scans, the gating checks and the
+output ports got worse, and so did the slew on the ring's write data into K0.
+The ECO buffered 57 macro inputs, chosen on the extraction before its full
+route, and whether these K0 pins were among them was not checked. The classes
+that got worse run between band U and band L or along them, where this
+placement detours (run output_placement and the routed classes above).
 
 What was not run
 ----------------
 
-- The ECO's extraction after its route, the final stage, the views, the
-  sign-off run, the own checks and the release run on this build. route_8
-  stays the latest build with sign-off figures.
-- The ``tdo`` scan enable buffer and the macro input buffers on an extracted
-  routed database.
-- Where the Metal4 shorts lie. The router writes its marker file only at the
-  end of the route, and the stage did not get there.
+- The own checks from ``check_clocks`` on (``check_topmetal2``,
+  ``check_power``, ``check_ir_bist``, ``check_saturation``, ``check_ir``,
+  ``check_floorplan``) in ``make signoff``'s own list, and the release run
+  started beside them: the build ended before they did. ``check_scan`` and
+  ``check_reset`` passed, and the views stage had already passed
+  ``check_lef``, ``check_timing_model`` (442 arcs within 0.2 ps at each
+  corner), ``check_saturation`` and ``check_ir`` (4.59 mV on VDD and 4.28 mV
+  on VSS at 1.25 times 26.76 mW, no drop hot spot in 850 bins).
+- A class-by-class repair of the sign-off misses on this database.
 
 Next
 ----

@@ -275,10 +275,10 @@ extracted parasitics, are in the record of each run that reached them.
      -
    * - `route_10 <route_10.rst>`_
      - route_9's build to the shift repair, then ``make signoff`` of 0f31e36
-     - ECO, in the antenna round of its detailed route
-     - -1.35 func at global route; -3.44 routed before the ECO (own STA, ECO's extraction); -0.573 by the ECO's setup repair
-     - -136 at global route
-     - -0.22 at global route; repaired in the ECO, not judged after it
+     - sign-off (own checks from ``check_clocks`` on not finished)
+     - -1.77 / -1.77 / +0.85 sign-off, extracted; output budget -0.50 (-1.35 func at global route)
+     - -119.9 sign-off
+     - passes in every mode at slow and fast (sign-off, +0.023 ns at fast)
      - 898 gcells after the first route (10 rounds), 24 after the last (50); detailed route 0 violations
-     - 0 after the detailed route stage; ECO route 2 shorts before its antenna round
-     - 2.69 with the macros (77%, global route)
+     - sign-off routing, DRC and LVS pass; the ECO's route ended on 2 markers
+     - 2.73 with the macros (78%)

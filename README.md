@@ -8,34 +8,32 @@ linearized fit, and sends the tracks that pass a chi-square cut. It is one flat
 block in IHP SG13G2 with 13 SRAM macros and a 115 MHz core clock at the slow
 corner.
 
-<img src="runs/route_8_layout.png" width="360" alt="routed layout of route_8">
+<img src="runs/route_10_layout.png" width="360" alt="routed layout of route_10">
 
 Release 1.0 of the block is commit f4487be (run route_6), and it is **not
-signed off**. The latest build through sign-off is run route_8, from a clean
-checkout of commit a11e686, and it is not signed off either. Its sign-off ends
-in SIGNOFF FAIL: `constrained` failed on a shift constraint that has since
-been taken back, and setup and electrical are open and listed in
-`signoff/pending`. Hold in every mode and corner passes. The targets below
-are route_8's unless a row names another run. The picture is route_8 after
-routing.
+signed off**. The latest build through sign-off is run route_10, the main line
+built by `make signoff` (stages to the shift repair from a clean checkout of
+e4bf7e9, the rest from a clean checkout of 0f31e36 with the same stage keys),
+and it is not signed off either. Its sign-off ends in SIGNOFF OPEN: setup in
+func and bist (-1.77 ns) with the output budget of the track ports (-0.50 ns),
+and slew and capacitance, are open and listed in `signoff/pending`. Every
+other check passes, among them hold in every mode and corner, the shift mode,
+routing, DRC, LVS, clocks and IR drop. The targets below are route_10's unless
+a row names another run, and the picture is route_10's final layout.
 
-The main line has moved on from route_8 with changes aimed at route_8's setup
-classes and electrical misses: the axial size lookup back, the enumerator's
+Against route_8 the main line carries the axial size lookup, the enumerator's
 coordinate selection per slot, synthesis without the generic ABC pass, a scan
 enable buffer of its own for the `tdo` register, a buffer at each macro input
-whose slew nears its limit, and antenna reroutes that allow congestion. Its
-build, run route_10 (route_9's stages to the shift repair from e4bf7e9, then
-`make signoff` of 0f31e36), routed globally and in detail with no violation
-left, at -1.35 ns on global-route parasitics against route_8's -1.67 ns.
-Routed and extracted before the ECO it read -3.44 ns (route_8: -2.48 ns), on
-long nets between band U and band L. Its ECO's detailed route spent two hours
-on a few Metal4 shorts, and the build ended in the ECO's antenna round, so
-route_10 has no sign-off figures and the table below stays route_8's. The
-ECO's route now stops at 20 iterations (64f3837).
+whose slew nears its limit, and antenna reroutes that allow congestion. They
+took the axial gather's count and the fit coordinates off the top of the list
+and closed the shift mode, while the stereo scans, the gating checks and the
+track ports, which run between the bands, got worse. The ECO's detailed route
+spent two hours on two shorts, so its route now stops at 20 iterations
+(64f3837, not yet built).
 
 ## Targets
 
-Measured figures are route_8's unless the row names another source. Figures in parentheses are earlier runs', for comparison.
+Measured figures are route_10's, except the rows of own checks marked route_8, which route_10's build did not reach. Figures in parentheses are earlier runs', for comparison.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -46,28 +44,29 @@ Measured figures are route_8's unless the row names another source. Figures in p
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
 | die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
 | placed setup slack, func and bist | -0.43 ns | -0.13 ns | detailed placement | met |
-| setup, func and bist, slow corner | 0 ns | -1.88 ns, 79 endpoints, TNS -33.8 ns, worst on the axial gather's size compare (route_6: -1.49 ns, 196 endpoints, TNS -53.6 ns) | sign-off slack | open |
-| hold, every mode, slow and fast | 0 ns | passes (route_6: -0.003 ns at fast on one scan data pin) | sign-off slack | met |
-| shift setup and recovery | 0 ns | setup -1.12 ns on `scan_en` to the `tdo` register with the shift SDC of the main line (route_6: -0.335 ns); hold and recovery pass | sign-off slack, run of its own on route_8 | open |
-| insertion delay, every clock, mode and corner | 3.0 ns | 2.52 ns (`clk`, slow), 1.46 ns (`ring_clk`); route_2: 4.31 ns | `check_clocks` | met |
-| skew, every clock, mode and corner | 0.6 ns | 0.531 ns (`clk`), 0.380 ns (`ring_clk`), 0.402 ns (`tck`) at slow (route_6: 0.655 and 0.673 ns) | `check_clocks` | met |
-| clock-pin slew | 150 ps at typical | within the limit on every clock pin | sign-off clocks | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance pins over at slow (worst 4.14 ns, 680 fF against 600 fF), one macro BIST enable pin over the typical and fast slew limits (route_6: 25, 2, 6 and 3) | sign-off electrical | open |
-| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.56 mV VDD, 4.31 mV VSS at 1.25 times 27.33 mW | `check_ir` (views stage) | met |
-| static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.289% VSS at 27.08 mW | sign-off ir | met |
-| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 24 power and 45 clock-crowded bins, with no drop hot spot | `check_ir` | met |
+| setup, func and bist, slow corner | 0 ns | -1.77 ns, 277 endpoints, TNS -119.9 ns, worst on the self-test compare, then the stereo scans and gating checks (route_8: -1.88 ns, 79 endpoints; route_6: -1.49 ns, 196 endpoints) | sign-off slack | open |
+| hold, every mode, slow and fast | 0 ns | passes, +0.023 ns at fast | sign-off slack | met |
+| output budget, func and bist | 3.9 ns | -0.50 ns on 16 `track_data` bits from the output's read pointer (route_8: passes) | sign-off slack | open |
+| shift setup and recovery | 0 ns | setup +0.85 ns on `scan_en` to the `tdo` register (route_8: -1.12 ns); hold and recovery pass | sign-off slack | met |
+| insertion delay, every clock, mode and corner | 3.0 ns | 2.52 ns (`clk`, slow), 1.46 ns (`ring_clk`), route_8; route_2: 4.31 ns | `check_clocks` (route_8) | met |
+| skew, every clock, mode and corner | 0.6 ns | 0.531 ns (`clk`), 0.380 ns (`ring_clk`), 0.402 ns (`tck`) at slow, route_8 (route_6: 0.655 and 0.673 ns) | `check_clocks` (route_8) | met |
+| clock-pin slew | 150 ps at typical | 58 ps, worst of 10,077 clock pins | sign-off clocks | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 27 slew pins over at slow (worst a K0 data input at 1.76 ns against 0.595 ns), 10 at typical and fast, 2 capacitance pins over (355 fF against 300 fF); route_8: 4 and 2 | sign-off electrical | open |
+| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.59 mV VDD, 4.28 mV VSS at 1.25 times 26.76 mW (route_8: 4.56 and 4.31 mV) | `check_ir` (views stage) | met |
+| static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.281% VSS at 26.45 mW | sign-off ir | met |
+| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 21 power and 51 clock-crowded bins, with no drop hot spot | `check_ir` (views stage) | met |
 | workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
-| static IR drop of the self-test run | reported | 1.25 mV (0.104%) on each rail at 8.40 mW (route_6: 1.29 mV) | `check_ir_bist` | reported |
-| idle power against workload power | 15% | 13.88% (standard cells, typical) | `check_power` | met |
+| static IR drop of the self-test run | reported | 1.25 mV (0.104%) on each rail at 8.40 mW (route_8; route_6: 1.29 mV) | `check_ir_bist` (route_8) | reported |
+| idle power against workload power | 15% | 13.88% (standard cells, typical), route_8 | `check_power` (route_8) | met |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
-| scan shift through all 8 chains | passes | passes, 10,020 flops | `check_scan` | met |
+| scan shift through all 8 chains | passes | passes, 10,077 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
-| TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
+| TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um (route_8) | `check_topmetal2` (route_8) | met |
 | clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
 | routing, antennas | clean | sign-off routing and antenna pass (0 opens, 0 shorts, 0 router violations) | sign-off routing, antenna | met |
 | DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes), LVS clean | sign-off drc, lvs | met |
-| hand-off views | built and checked | LEF checked, timing models within 0.5 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
-| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 58,016 (route_6: 57,745; main line 61,346, route_9) | synthesis | over the requirements |
+| hand-off views | built and checked | LEF checked, timing models within 0.2 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
+| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 61,346 (61,355 with buffers; route_8: 58,016) | synthesis | over the requirements |
 
 ## Closed and open
 
@@ -83,33 +82,31 @@ hand-off views with their checks, and the integration notes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup in func and bist at the slow corner, -1.88 ns over 79 endpoints
-  (route_8). Three routed builds with different changes (route_6, route_8
-  and route_10) have not closed it, and the best sign-off figure is still
-  route_6's -1.49 ns. It is limited by nets between band U and band L that
-  detour round the macro rows, and by an ECO whose estimate reads 1.5 ns
-  better than the extraction after its full route. The cause lies in
-  placement: the candidate store and the track output drift into band U,
-  against the plan, and two trials to hold the output in band L failed on
-  the placer (runs route_10 and output_placement).
+- Setup in func and bist at the slow corner, -1.77 ns over 277 endpoints
+  (route_10), and the track ports' output budget, -0.50 ns on 16 bits. Three
+  routed builds with different changes (route_6, route_8 and route_10) have
+  not closed setup, and the best sign-off figure is still route_6's -1.49
+  ns. It is limited by nets between band U and band L that detour round the
+  macro rows, and by an ECO whose estimate reads 1.2 to 1.5 ns better than
+  the extraction after its full route. The cause lies in placement: the
+  candidate store and the track output drift into band U, against the plan,
+  and two trials to hold the output in band L failed on the placer (runs
+  route_10 and output_placement).
 - Global routing of the main line leaves 24 gcells over capacity beside A3's
   west edge, which the detailed router clears (route_10).
-- Shift-mode setup on `scan_en` to the `tdo` register, -1.12 ns in route_8.
-  The main line gives that register a scan enable buffer of its own, judged
-  at the shift repair stage only.
-- Slew and capacitance on 6 long nets that the ECO's single round leaves
-  after its full detailed route, and one macro self-test enable pin over its
-  typical and fast slew limits (route_8). The main line's ECO buffers such
-  macro pins (57 in route_10's ECO), not yet judged on an extraction.
-- One `make signoff` from a clean checkout has not been run to its end: the
-  one of route_10 ended in its ECO. Every sign-off figure comes from a
-  `signoff run` started beside the views and the own checks (route_8).
+- Slew and capacitance: 27 pins over the slew limit at slow, worst on the
+  ring's write data into K0 (1.76 ns against 0.595 ns), and 2 over
+  capacitance (355 fF against 300 fF), route_10. The ECO buffers macro
+  inputs chosen on the extraction before its full route.
+- The own checks `check_clocks` onwards of route_10's `make signoff`, and
+  the release run, did not finish within the build's time; their rows give
+  route_8's figures.
 - The block size against the requirements' figure (61,346 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
 The run records in `runs/` give the causes and the next steps: `route_10`
-for the main line, `route_8` for the latest build through sign-off, `route_6`
-for release 1.0.
+for the main line and the latest build through sign-off, `route_6` for
+release 1.0.
 
 ## Using it
 
