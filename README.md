@@ -43,7 +43,7 @@ Measured figures are route_10's, except the rows of own checks marked route_8, w
 | coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
 | die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
-| placed setup slack, func and bist | -0.43 ns | -0.13 ns | detailed placement | met |
+| placed setup slack, func and bist | -0.43 ns | -0.07 ns (route_8: -0.13 ns) | detailed placement | met |
 | setup, func and bist, slow corner | 0 ns | -1.77 ns, 277 endpoints, TNS -119.9 ns, worst on the self-test compare, then the stereo scans and gating checks (route_8: -1.88 ns, 79 endpoints; route_6: -1.49 ns, 196 endpoints) | sign-off slack | open |
 | hold, every mode, slow and fast | 0 ns | passes, +0.023 ns at fast | sign-off slack | met |
 | output budget, func and bist | 3.9 ns | -0.50 ns on 16 `track_data` bits from the output's read pointer (route_8: passes) | sign-off slack | open |
@@ -72,13 +72,14 @@ Measured figures are route_10's, except the rows of own checks marked route_8, w
 
 Closed: the specification and review table with the clock tree review, the
 reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
-self-checking bench with full coverage and mutants, which fails by itself on
-a latency over 28 cycles or a fit rate over 4.0, the constraints of the three
+self-checking bench with full coverage and mutants, which fails by itself on a
+latency over 28 cycles or a fit rate over 4.0, the constraints of the three
 modes with every crossing listed, the fixed outline, the Metal5 row straps,
 the designed clock tree within its insertion and skew limits, hold in every
-mode and corner, routing, DRC, LVS and antennas clean, the memory self-test on the final netlist, the power-virus
-IR check per rail at 1.25 times with its maps and no drop hot spot left, the
-hand-off views with their checks, and the integration notes.
+mode and corner, the shift mode, routing, DRC, LVS and antennas clean, the
+memory self-test on the final netlist, the power-virus IR check per rail at
+1.25 times with its maps and no drop hot spot left, the hand-off views with
+their checks, and the integration notes.
 
 Open, each listed in `signoff/pending` with its figure:
 
