@@ -232,15 +232,22 @@ placement detours (run output_placement and the routed classes above).
 What was not run
 ----------------
 
-- The own checks from ``check_clocks`` on (``check_topmetal2``,
-  ``check_power``, ``check_ir_bist``, ``check_saturation``, ``check_ir``,
+- The own checks after ``check_topmetal2`` (``check_power``,
+  ``check_ir_bist``, ``check_saturation``, ``check_ir``,
   ``check_floorplan``) in ``make signoff``'s own list, and the release run
-  started beside them: the build ended before they did. ``check_scan`` and
-  ``check_reset`` passed, and the views stage had already passed
-  ``check_lef``, ``check_timing_model`` (442 arcs within 0.2 ps at each
-  corner), ``check_saturation`` and ``check_ir`` (4.59 mV on VDD and 4.28 mV
-  on VSS at 1.25 times 26.76 mW, no drop hot spot in 850 bins).
+  started beside them: the build ended before they did. ``check_scan``,
+  ``check_reset`` and ``check_topmetal2`` passed, and the views stage had
+  already passed ``check_lef``, ``check_timing_model`` (442 arcs within 0.2
+  ps at each corner), ``check_saturation`` and ``check_ir`` (4.59 mV on VDD
+  and 4.28 mV on VSS at 1.25 times 26.76 mW, no drop hot spot in 850 bins).
 - A class-by-class repair of the sign-off misses on this database.
+
+``check_clocks`` failed: ``clk`` insertion 3.081 ns at the slow corner in
+func, shift and bist, over the 3.0 ns limit (skew 0.584 ns, within 0.6 ns).
+The ECO's balance had planned 2.301 to 2.706 ns on its own extraction::
+
+   func slow clk insertion 3.081 ns skew 0.584 ns worst slew 0.834 ns
+   FAIL func slow: clk insertion 3.081 ns over 3.000 ns at u_front.u_gather.g_stereo[0].u_scan.ceiling_offset[10]$_DFFE_PP_/CLK
 
 Next
 ----

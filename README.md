@@ -17,9 +17,11 @@ e4bf7e9, the rest from a clean checkout of 0f31e36 with the same stage keys),
 and it is not signed off either. Its sign-off ends in SIGNOFF OPEN: setup in
 func and bist (-1.77 ns) with the output budget of the track ports (-0.50 ns),
 and slew and capacitance, are open and listed in `signoff/pending`. Every
-other check passes, among them hold in every mode and corner, the shift mode,
-routing, DRC, LVS, clocks and IR drop. The targets below are route_10's unless
-a row names another run, and the picture is route_10's final layout.
+other sign-off check passes, among them hold in every mode and corner, the
+shift mode, routing, DRC, LVS, clocks and IR drop. The own clock check reads
+`clk` insertion 3.081 ns at the slow corner, over its 3.0 ns limit. The
+targets below are route_10's unless a row names another run, and the picture
+is route_10's final layout.
 
 Against route_8 the main line carries the axial size lookup, the enumerator's
 coordinate selection per slot, synthesis without the generic ABC pass, a scan
@@ -48,8 +50,8 @@ Measured figures are route_10's, except the rows of own checks marked route_8, w
 | hold, every mode, slow and fast | 0 ns | passes, +0.023 ns at fast | sign-off slack | met |
 | output budget, func and bist | 3.9 ns | -0.50 ns on 16 `track_data` bits from the output's read pointer (route_8: passes) | sign-off slack | open |
 | shift setup and recovery | 0 ns | setup +0.85 ns on `scan_en` to the `tdo` register (route_8: -1.12 ns); hold and recovery pass | sign-off slack | met |
-| insertion delay, every clock, mode and corner | 3.0 ns | 2.52 ns (`clk`, slow), 1.46 ns (`ring_clk`), route_8; route_2: 4.31 ns | `check_clocks` (route_8) | met |
-| skew, every clock, mode and corner | 0.6 ns | 0.531 ns (`clk`), 0.380 ns (`ring_clk`), 0.402 ns (`tck`) at slow, route_8 (route_6: 0.655 and 0.673 ns) | `check_clocks` (route_8) | met |
+| insertion delay, every clock, mode and corner | 3.0 ns | 3.081 ns (`clk`, slow, every mode; the ECO balanced it to 2.301 to 2.706 ns on its own extraction), 1.472 ns (`ring_clk`); route_8: 2.52 ns | `check_clocks` | open |
+| skew, every clock, mode and corner | 0.6 ns | 0.584 ns (`clk`), 0.385 ns (`ring_clk`), 0.148 ns (`tck`) at slow (route_8: 0.531 ns) | `check_clocks` | met |
 | clock-pin slew | 150 ps at typical | 58 ps, worst of 10,077 clock pins | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC limits | 27 slew pins over at slow (worst a K0 data input at 1.76 ns against 0.595 ns), 10 at typical and fast, 2 capacitance pins over (355 fF against 300 fF); route_8: 4 and 2 | sign-off electrical | open |
 | static IR drop per rail at 1.25 times the power virus | 24 mV | 4.59 mV VDD, 4.28 mV VSS at 1.25 times 26.76 mW (route_8: 4.56 and 4.31 mV) | `check_ir` (views stage) | met |
@@ -75,11 +77,11 @@ reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
 self-checking bench with full coverage and mutants, which fails by itself on a
 latency over 28 cycles or a fit rate over 4.0, the constraints of the three
 modes with every crossing listed, the fixed outline, the Metal5 row straps,
-the designed clock tree within its insertion and skew limits, hold in every
-mode and corner, the shift mode, routing, DRC, LVS and antennas clean, the
-memory self-test on the final netlist, the power-virus IR check per rail at
-1.25 times with its maps and no drop hot spot left, the hand-off views with
-their checks, and the integration notes.
+the designed clock tree within its skew limit, hold in every mode and corner,
+the shift mode, routing, DRC, LVS and antennas clean, the memory self-test on
+the final netlist, the power-virus IR check per rail at 1.25 times with its
+maps and no drop hot spot left, the hand-off views with their checks, and the
+integration notes.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -99,9 +101,15 @@ Open, each listed in `signoff/pending` with its figure:
   ring's write data into K0 (1.76 ns against 0.595 ns), and 2 over
   capacitance (355 fF against 300 fF), route_10. The ECO buffers macro
   inputs chosen on the extraction before its full route.
-- The own checks `check_clocks` onwards of route_10's `make signoff`, and
-  the release run, did not finish within the build's time; their rows give
-  route_8's figures.
+- Clock insertion delay: `check_clocks` reads 3.081 ns on `clk` at the slow
+  corner in every mode (route_10), over the 3.0 ns limit, where the ECO's
+  balance planned 2.301 to 2.706 ns on its own extraction. Skew is within
+  its limit (0.584 ns).
+- The own checks after `check_clocks` in route_10's `make signoff`
+  (`check_power`, `check_ir_bist`, `check_floorplan` and the repeat of
+  `check_saturation` and `check_ir`) and the release run did not finish
+  before the build ended; their rows give route_8's figures or the views
+  stage's.
 - The block size against the requirements' figure (61,346 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
