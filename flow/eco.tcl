@@ -84,10 +84,23 @@ file mkdir $report_dir
 # Nets that an earlier session changed have no wires yet (5,382 in route_2's func
 # session, 361 of them clock nets), and would time with their pin loads alone. Their
 # placement estimate is appended to each corner's SPEF.
+# extract_parasitics rewrites the wires that it reads, so the database is extracted in
+# a child session (flow/extract.tcl) and the wires here stay as the router left them,
+# which lets each detailed route of the ECO route only the nets that changed.
 proc read_routed_parasitics {name} {
-  global rcx_rules build_dir routed_parasitics
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
+  global build_dir report_dir routed_parasitics
+  set db $build_dir/${name}_extract.odb
+  set spef $build_dir/$name.spef
+  file delete $spef
+  write_db $db
+  set log $report_dir/extract_$name.log
+  if {[catch {exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_splash -exit flow/extract.tcl > $log 2>@1} message]} {
+    fail "extraction of $name stopped, log in $log: $message"
+  }
+  file delete $db
+  if {![file exists $spef] || [file size $spef] == 0} {
+    fail "extraction of $name wrote no SPEF, log in $log"
+  }
   set routed_parasitics $name
   read_corner_parasitics $name 1.0
 }
@@ -233,10 +246,11 @@ proc start_edits {} {
 
 # Cells that kept their master are locked, so only new and resized cells move and the
 # routes of the rest stay valid. A net whose pins changed, or whose cells moved or
-# changed master, is routed again from its new global route. So is every net on a
-# macro pin or a port. The session's extraction rewrote those wires with a turn into
-# the extended pin end, which the router reads as a diagonal segment and stops on
-# (DRT-1010).
+# changed master, is routed again from its new global route. Nets on macro pins and
+# ports were once routed again as well, because an extraction in the same session had
+# rewritten their wires with a turn into the extended pin end, which the router reads
+# as a diagonal segment and stops on (DRT-1010); the extraction now runs in a session
+# of its own, so they keep their wires like any other net.
 proc finish_edits {} {
   global cells_before nets_before
   rename design_is_routed {}
@@ -263,13 +277,11 @@ proc finish_edits {} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set name [$net getName]
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]
-      || [llength [$net getBTerms]]}]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set record [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $record
-          || [[$inst getMaster] isBlock]} {
+      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $record} {
         set changed 1
       }
     }
@@ -573,19 +585,18 @@ if {$mode ne "func"} {
 }
 
 # DETAILED ROUTE
-# A detailed route that starts from wires read back from the database reported over
-# half a million shorts and spacing errors in its first pass on route_1, and
-# extract_parasitics rewrites every routed wire, dropping the router's minimum-area
-# patches. So each round removes every signal wire and routes the whole design again
-# from its guides. Diodes go in before the filler cells take the free sites.
+# Each round routes only the nets that lost their wires in finish_edits; the rest keep
+# the wires of the detailed route stage. The first runs removed every signal wire and
+# routed the whole design again, because routes read back after an in-session
+# extraction had lost their patches and gave over half a million shorts and spacing
+# errors (route_1). With the extraction in a session of its own, route_10's routed
+# database, repaired by sizing and routed again with its 3,273 changed nets only (the
+# nets on macro pins and ports among them), came out with 0 violations in 14 minutes,
+# where route_10's full reroute took over two hours.
+# Diodes go in before the filler cells take the free sites.
 proc route_and_fill {} {
   global signal_layers clock_route_layers report_dir antenna_iterations antenna_diode antenna_margin filler_cells
   global eco_route_end_iteration
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   set_routing_layers -signal $signal_layers -clock $clock_route_layers
   set markers $report_dir/eco_route_drc.rpt
   set route_args [list -output_drc $markers -verbose 1 -droute_end_iter $eco_route_end_iteration]
@@ -632,9 +643,10 @@ proc reroute_marked_nets {markers route_args} {
   detailed_route {*}$route_args
 }
 
-# The stage is saved before each extraction, because extract_parasitics rewrites every
-# routed wire. It drops the router's minimum-area patches and can leave a notch where
-# two segments meet (route_2: 19,329 Min_Area markers and an M2.a notch in final.odb).
+# The stage is saved before each extraction. An extraction in this session would
+# rewrite every routed wire, dropping the router's minimum-area patches and leaving
+# notches where segments meet (route_2: 19,329 Min_Area markers and an M2.a notch in
+# final.odb), so it runs in a child session.
 route_and_fill
 save_stage eco
 read_routed_parasitics eco_func_round_1

@@ -201,7 +201,10 @@ set route_repair_iterations 300 ;# setup repair on global-route parasitics manag
 # ECO
 set clock_leaf_reach 150 ;# um from a leaf buffer to the centre of its registers
 set eco_setup_iterations 300 ;# on route_1: WNS -1.13 to -1.23 ns, TNS -294 to -273 ns
-set eco_rounds 1 ;# a second round repairs on the first round's extraction and routes again in full, about an hour
+# Each round repairs on the extraction of the last one and routes the changed nets. On
+# route_10's routed database one round of sizing read -0.98 ns on its estimate and
+# -1.61 ns once routed and extracted, so later rounds repair what the estimate missed.
+set eco_rounds 4
 
 # The ECO's full route. In route_10 it was down to 6 shorts after about a dozen
 # iterations, and its stubborn-tile iterations then took over an hour to reach 4.
@@ -218,9 +221,10 @@ set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_slew_margin 20 ;# percent
 set eco_cap_margin 50
 
-# Routing again moved the capacitance of unchanged nets over 100 fF by up to 20% (95th
-# percentile of 844 nets, 1.17 to 1.26 by size), so drivers are sized against the
-# extraction raised by that much.
+# Routing the whole design again moved the capacitance of unchanged nets over 100 fF by
+# up to 20% (95th percentile of 844 nets, 1.17 to 1.26 by size), so drivers are sized
+# against the extraction raised by that much. The ECO now routes only changed nets, and
+# the margin stays for the nets that the router rips up beside them.
 set eco_route_spread 1.2
 
 # Macro inputs. The SRAM input pins allow 0.595 ns of slew at slow, 0.476 ns at typical
