@@ -552,6 +552,75 @@ if {$mode eq "clock"} {
   }
   puts "Clock leaves beyond [format %.0f $clock_leaf_reach] um of their registers: [llength $far_leaves]"
 
+  # DETOURED CLOCK NETS
+  # The global route took clock_gate_buffer_383_net of route_10, 340 um across its pins,
+  # round band U on 2,709 um of Metal4 and Metal5 (0.458 pF), and its 14 registers came
+  # 0.3 to 0.6 ns after the rest of the tree. The balance then padded the other branches
+  # up to them: 69 delay buffers ahead of the gates, clk insertion 3.08 ns on the own
+  # check's extraction and idle power 15.4% of the workload's. The incremental router
+  # takes a net again only when its pins move (a net whose wire was removed alone kept
+  # its guides), so the driver of a clock net routed over clock_detour_ratio times the
+  # half perimeter of its pins, and clock_detour_excess beyond it, moves halfway to the
+  # centre of its loads and both of its nets are routed again. Moved so on route_10's
+  # database, that net's new guides stayed within 1468 to 1627 by 1087 to 1260 um.
+  proc routed_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set total 0
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set last {}
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [$decoder getPoint]
+        if {[llength $last]} {
+          incr total [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        }
+        set last $point
+      }
+    }
+    return $total
+  }
+
+  set detoured {}
+  set moved_drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set driver ""
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads [list $x $y] }
+    }
+    if {$driver eq "" || ![llength $loads] || [[$driver getMaster] getName] ni $clock_buffers} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [routed_length [$net getWire]]
+    if {$length <= $clock_detour_ratio * $span + $clock_detour_excess * $dbu} continue
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]
+    dict unset cells_before [$driver getName]
+    lappend moved_drivers $driver
+    lappend detoured [format "%s (%.0f um routed over %.0f um)" [$net getName] [expr {$length / double($dbu)}] [expr {$span / double($dbu)}]]
+  }
+  puts "Clock nets routed round a detour, drivers moved: [llength $detoured] [join $detoured {, }]"
+  # The nets of a moved driver lose their wires now, so that the balance times them on
+  # their placement estimate rather than on the detour's extraction.
+  foreach driver $moved_drivers {
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  if {[llength $moved_drivers]} {
+    read_corner_parasitics $routed_parasitics 1.0
+  }
+
   # BALANCE
   # The split buffers and the balance cells time on placement parasitics, the rest of
   # the tree on its extracted wires. remove_buffers on routed nets stops the incremental
