@@ -246,11 +246,14 @@ proc start_edits {} {
 
 # Cells that kept their master are locked, so only new and resized cells move and the
 # routes of the rest stay valid. A net whose pins changed, or whose cells moved or
-# changed master, is routed again from its new global route. Nets on macro pins and
-# ports were once routed again as well, because an extraction in the same session had
-# rewritten their wires with a turn into the extended pin end, which the router reads
-# as a diagonal segment and stops on (DRT-1010); the extraction now runs in a session
-# of its own, so they keep their wires like any other net.
+# changed master, is routed again from its new global route. So is every net on a
+# macro pin or a port. Once, an extraction in the same session had rewritten those
+# wires with a turn into the extended pin end (DRT-1010). With the extraction in a
+# session of its own, a trial build that kept them (route_11) left 64 shorts on Metal4
+# and Metal5 against the supplies and the macros at the pin edges of A3 and P1 after
+# 20 iterations, and 84 after routing the marked nets again. Keeping those wires was
+# its one difference in routing from the probe on route_10's database that came out
+# clean, so they are routed again with their pins.
 proc finish_edits {} {
   global cells_before nets_before
   rename design_is_routed {}
@@ -277,11 +280,13 @@ proc finish_edits {} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set name [$net getName]
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]
+      || [llength [$net getBTerms]]}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set record [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $record} {
+      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $record
+          || [[$inst getMaster] isBlock]} {
         set changed 1
       }
     }

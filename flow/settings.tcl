@@ -206,7 +206,7 @@ set eco_setup_iterations 300 ;# on route_1: WNS -1.13 to -1.23 ns, TNS -294 to -
 # Each round repairs on the extraction of the last one and routes the changed nets. On
 # route_10's routed database one round of sizing read -0.98 ns on its estimate and
 # -1.61 ns once routed and extracted, so later rounds repair what the estimate missed.
-set eco_rounds 4
+set eco_rounds 3
 
 # The ECO's full route. In route_10 it was down to 6 shorts after about a dozen
 # iterations, and its stubborn-tile iterations then took over an hour to reach 4.
