@@ -85,8 +85,8 @@ file mkdir $report_dir
 # session, 361 of them clock nets), and would time with their pin loads alone. Their
 # placement estimate is appended to each corner's SPEF.
 # extract_parasitics rewrites the wires that it reads, so the database is extracted in
-# a child session (flow/extract.tcl) and the wires here stay as the router left them,
-# which lets each detailed route of the ECO route only the nets that changed.
+# a child session (flow/extract.tcl) and the wires here stay as the router left them
+# for any later save.
 proc read_routed_parasitics {name} {
   global build_dir report_dir routed_parasitics
   set db $build_dir/${name}_extract.odb
@@ -659,18 +659,22 @@ if {$mode ne "func"} {
 }
 
 # DETAILED ROUTE
-# Each round routes only the nets that lost their wires in finish_edits; the rest keep
-# the wires of the detailed route stage. The first runs removed every signal wire and
-# routed the whole design again, because routes read back after an in-session
-# extraction had lost their patches and gave over half a million shorts and spacing
-# errors (route_1). With the extraction in a session of its own, route_10's routed
-# database, repaired by sizing and routed again with its 3,273 changed nets only (the
-# nets on macro pins and ports among them), came out with 0 violations in 14 minutes,
-# where route_10's full reroute took over two hours.
-# Diodes go in before the filler cells take the free sites.
+# Each round removes every signal wire and routes the whole design again from its
+# guides. A route of the changed nets alone, with the other wires kept, was tried: on
+# route_10's database after sizing only (3,273 nets) it came out clean in 14 minutes,
+# but in a full round (route_12, 5,939 nets and those on macro pins and ports) it took
+# as long as a full route, since its iterations are spent on the same shorts at P1's pin
+# edge, read no better setup on the extraction (-1.897 ns against route_10's -1.882),
+# and rerouted part of the kept trunk net clock_band1_net, which sign-off then read as
+# partly without parasitics. Diodes go in before the filler cells take the free sites.
 proc route_and_fill {} {
   global signal_layers clock_route_layers report_dir antenna_iterations antenna_diode antenna_margin filler_cells
   global eco_route_end_iteration
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set_routing_layers -signal $signal_layers -clock $clock_route_layers
   set markers $report_dir/eco_route_drc.rpt
   set route_args [list -output_drc $markers -verbose 1 -droute_end_iter $eco_route_end_iteration]

@@ -203,10 +203,9 @@ set clock_leaf_reach 150 ;# um from a leaf buffer to the centre of its registers
 set clock_detour_ratio 3.0 ;# routed length over the half perimeter of the pins of a clock net
 set clock_detour_excess 200 ;# um; with both, one clock net of route_10 of 4,132 qualifies
 set eco_setup_iterations 300 ;# on route_1: WNS -1.13 to -1.23 ns, TNS -294 to -273 ns
-# Each round repairs on the extraction of the last one and routes the changed nets. On
-# route_10's routed database one round of sizing read -0.98 ns on its estimate and
-# -1.61 ns once routed and extracted, so later rounds repair what the estimate missed.
-set eco_rounds 3
+# A second round repairs on the first round's extraction and routes the whole design
+# again, which takes about two hours on this block (route_10, route_12).
+set eco_rounds 1
 
 # The ECO's full route. In route_10 it was down to 6 shorts after about a dozen
 # iterations, and its stubborn-tile iterations then took over an hour to reach 4.
