@@ -679,7 +679,6 @@ proc route_and_fill {} {
   set markers $report_dir/eco_route_drc.rpt
   set route_args [list -output_drc $markers -verbose 1 -droute_end_iter $eco_route_end_iteration]
   detailed_route {*}$route_args
-  reroute_marked_nets $markers $route_args
   for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {![check_antennas]} break
     repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
@@ -689,36 +688,6 @@ proc route_and_fill {} {
   filler_placement $filler_cells
   global_connect
   check_supplies
-}
-
-# ROUTER MARKERS
-# The nets named in the markers that the route left lose their wires and are routed
-# again from their guides, once, with the rest of the design in place.
-proc reroute_marked_nets {markers route_args} {
-  set block [ord::get_db_block]
-  set file [open $markers]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[string match net:?* $source]} {
-        lappend names [string map {"\\" ""} [string range $source 4 end]]
-      }
-    }
-  }
-  set names [lsort -unique $names]
-  if {![llength $names]} return
-  set cut 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cut
-  }
-  puts "Router markers name [llength $names] nets, wires removed from $cut, routed again"
-  detailed_route {*}$route_args
 }
 
 # The stage is saved before each extraction. An extraction in this session would

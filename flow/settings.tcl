@@ -209,6 +209,8 @@ set eco_rounds 1
 
 # The ECO's full route. In route_10 it was down to 6 shorts after about a dozen
 # iterations, and its stubborn-tile iterations then took over an hour to reach 4.
+# Routing the nets named in the markers once more made it worse in both trials
+# (route_11: 64 to 84, route_12: 8 to 14), so the route ends at this iteration.
 set eco_route_end_iteration 20
 
 # Corner scaling of the nominal extraction, as sign-off applies it (capacitance only)
