@@ -263,3 +263,23 @@ Next
   net, which it routed again. It did not clear the 125 spacing markers that
   the router reads on a database routed in an earlier session, which is why
   the ECO routes the whole design from its guides.
+
+Own checks run later
+--------------------
+
+The build folder of route_10 was kept, and the own checks that had not
+finished ran on its final database in a later working session (``make
+<check> CHECK_DB=build/lemnos_tf/final.odb`` in the checkout of 0f31e36)::
+
+   Floorplan check of build/lemnos_tf/final.odb: passed
+   mbist     power   8.607 mW (6.045 mW standard cells), 100.0% of pins annotated, VDD 1.35 mV (0.113%), VSS 1.35 mV (0.113%)
+   PASS ir_bist: worst static drop of the BIST run 1.35 mV, 0.113% of 1.2 V (limit 1.6%), 331 s
+   idle      standard cells    3.542 mW, macros   0.007 mW, 240854 of 240854 pins annotated (100.0%)
+   workload  standard cells   23.021 mW, macros   3.735 mW, 240854 of 240854 pins annotated (100.0%)
+   FAIL power_ratio: idle standard-cell power is 15.39% of the workload's (limit 15%), 498 s
+
+The idle power over its limit and the insertion delay above have one cause,
+the clock balance that raised the tree to one detoured clock net (run
+route_11). The release run was started again on this build and stopped
+unfinished when that cause was found, so route_10 has no release verdict.
+

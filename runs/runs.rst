@@ -275,10 +275,28 @@ extracted parasitics, are in the record of each run that reached them.
      -
    * - `route_10 <route_10.rst>`_
      - route_9's build to the shift repair, then ``make signoff`` of 0f31e36
-     - sign-off (own checks from ``check_clocks`` on not finished)
+     - sign-off; own checks all run later, ``check_clocks`` and ``check_power`` fail
      - -1.77 / -1.77 / +0.85 sign-off, extracted; output budget -0.50 (-1.35 func at global route)
      - -119.9 sign-off
      - passes in every mode at slow and fast (sign-off, +0.023 ns at fast)
      - 898 gcells after the first route (10 rounds), 24 after the last (50); detailed route 0 violations
      - sign-off routing, DRC and LVS pass; the ECO's route ended on 2 markers
      - 2.73 with the macros (78%)
+   * - `route_11 <route_11.rst>`_
+     - route_10's build to the detailed route, then ``make signoff`` of 37ed291
+     - stopped in the ECO's first route
+     - not extracted
+     - not extracted
+     - not judged
+     - as route_10
+     - the ECO's route ended on 84 shorts at the pin edges of A3 and P1
+     - not judged
+   * - `route_12 <route_12.rst>`_
+     - route_10's build to the detailed route, then the ECO of bb7be47 (first of three rounds; the second crashed in the router), then ``make signoff`` from the final stage with the ECO stamp set by hand
+     - sign-off
+     - -1.78 / -1.78 / +1.40 sign-off, extracted; output budget -0.63
+     - -127.5 sign-off
+     - passes in every mode at slow and fast (sign-off, +0.022 ns at fast)
+     - as route_10
+     - SIGNOFF FAIL: an open on the band-1 trunk net and one short at P1's pin edge (routing, LVS, parasitics); DRC passes
+     - 1.344 standard cells by sign-off (route_10: 1.346)

@@ -11,31 +11,36 @@ corner.
 <img src="runs/route_10_layout.png" width="360" alt="routed layout of route_10">
 
 Release 1.0 of the block is commit f4487be (run route_6), and it is **not
-signed off**. The latest build through sign-off is run route_10, the main line
-built by `make signoff` (stages to the shift repair from a clean checkout of
-e4bf7e9, the rest from a clean checkout of 0f31e36 with the same stage keys),
-and it is not signed off either. Its sign-off ends in SIGNOFF OPEN: setup in
-func and bist (-1.77 ns) with the output budget of the track ports (-0.50 ns),
-and slew and capacitance, are open and listed in `signoff/pending`. Every
-other sign-off check passes, among them hold in every mode and corner, the
-shift mode, routing, DRC, LVS, clocks and IR drop. The own clock check reads
-`clk` insertion 3.081 ns at the slow corner, over its 3.0 ns limit. The
-targets below are route_10's unless a row names another run, and the picture
-is route_10's final layout.
+signed off**. The latest main-line build through sign-off is still run
+route_10, built by `make signoff` (stages to the shift repair from a clean
+checkout of e4bf7e9, the rest from a clean checkout of 0f31e36 with the same
+stage keys). Its sign-off ends in SIGNOFF OPEN: setup in func and bist
+(-1.77 ns) with the output budget of the track ports (-0.50 ns), and slew and
+capacitance, are open and listed in `signoff/pending`. Every other sign-off
+check passes, among them hold in every mode and corner, the shift mode,
+routing, DRC, LVS, clocks and IR drop. Of its own checks, `check_clocks`
+(`clk` insertion 3.081 ns at slow, limit 3.0 ns) and `check_power` (idle
+power 15.39% of the workload's, limit 15%) fail. The targets below are
+route_10's unless a row names another run, and the picture is route_10's
+final layout.
 
-Against route_8 the main line carries the axial size lookup, the enumerator's
-coordinate selection per slot, synthesis without the generic ABC pass, a scan
-enable buffer of its own for the `tdo` register, a buffer at each macro input
-whose slew nears its limit, and antenna reroutes that allow congestion. They
-took the axial gather's count and the fit coordinates off the top of the list
-and closed the shift mode, while the stereo scans, the gating checks and the
-track ports, which run between the bands, got worse. The ECO's detailed route
-spent two hours on two shorts, so its route now stops at 20 iterations
-(64f3837, not yet built).
+Both own-check misses come from one clock net that the global route took
+round band U (2,709 um of wire for 341 um across its pins): the ECO's balance
+raised the whole tree to its late registers with 69 delay buffers ahead of
+the gates (run route_11). Since 8b5249a the ECO moves the driver of such a
+net and routes it again before the balance, which then adds 11 buffers on
+route_10's database. Run route_12 carried that repair together with an ECO
+that routes only the changed nets; it ended in SIGNOFF FAIL because that
+route left an open on the band-1 trunk net and a short at P1's pin edge, and
+it is not the main line. Its sign-off read the mean clock arrival of the
+registers 0.52 ns earlier than route_10's (2.139 against 2.658 ns at slow).
+The route of changed nets is dropped again at b1db3ea: the flow at a5ce061 is
+route_10's full ECO route with the detour repair, and it has not been built
+through sign-off yet.
 
 ## Targets
 
-Measured figures are route_10's, except the rows of own checks marked route_8, which route_10's build did not reach. Figures in parentheses are earlier runs', for comparison.
+Measured figures are route_10's; its own checks that had not finished before its build ended ran on its kept build folder later. Figures in parentheses are other runs', for comparison.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -50,7 +55,7 @@ Measured figures are route_10's, except the rows of own checks marked route_8, w
 | hold, every mode, slow and fast | 0 ns | passes, +0.023 ns at fast | sign-off slack | met |
 | output budget, func and bist | 3.9 ns | -0.50 ns on 16 `track_data` bits from the output's read pointer (route_8: passes) | sign-off slack | open |
 | shift setup and recovery | 0 ns | setup +0.85 ns on `scan_en` to the `tdo` register (route_8: -1.12 ns); hold and recovery pass | sign-off slack | met |
-| insertion delay, every clock, mode and corner | 3.0 ns | 3.081 ns (`clk`, slow, every mode; the ECO balanced it to 2.301 to 2.706 ns on its own extraction), 1.472 ns (`ring_clk`); route_8: 2.52 ns | `check_clocks` | open |
+| insertion delay, every clock, mode and corner | 3.0 ns | 3.081 ns (`clk`, slow, every mode; the ECO balanced it to 2.301 to 2.706 ns on its own extraction, raised by one detoured net), 1.472 ns (`ring_clk`); route_8: 2.52 ns; route_12, with the detour repaired, could not be measured (its band-1 trunk net open) | `check_clocks` | open |
 | skew, every clock, mode and corner | 0.6 ns | 0.584 ns (`clk`), 0.385 ns (`ring_clk`), 0.148 ns (`tck`) at slow (route_8: 0.531 ns) | `check_clocks` | met |
 | clock-pin slew | 150 ps at typical | 58 ps, worst of 10,077 clock pins | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC limits | 27 slew pins over at slow (worst a K0 data input at 1.76 ns against 0.595 ns), 10 at typical and fast, 2 capacitance pins over (355 fF against 300 fF); route_8: 4 and 2 | sign-off electrical | open |
@@ -58,12 +63,12 @@ Measured figures are route_10's, except the rows of own checks marked route_8, w
 | static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.281% VSS at 26.45 mW | sign-off ir | met |
 | drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 21 power and 51 clock-crowded bins, with no drop hot spot | `check_ir` (views stage) | met |
 | workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
-| static IR drop of the self-test run | reported | 1.25 mV (0.104%) on each rail at 8.40 mW (route_8; route_6: 1.29 mV) | `check_ir_bist` (route_8) | reported |
-| idle power against workload power | 15% | 13.88% (standard cells, typical), route_8 | `check_power` (route_8) | met |
+| static IR drop of the self-test run | reported | 1.35 mV (0.113%) on each rail at 8.61 mW (route_8: 1.25 mV) | `check_ir_bist` | reported |
+| idle power against workload power | 15% | 15.39% (3.542 of 23.021 mW, standard cells, typical), over by the 75 balance buffers ahead of the gates (0.322 mW in the idle run); route_12, with the detour repaired: 14.53% (its band-1 trunk net open, about 0.07 points of estimate left out); route_8: 13.88% | `check_power` | open |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
 | scan shift through all 8 chains | passes | passes, 10,077 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
-| TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um (route_8) | `check_topmetal2` (route_8) | met |
+| TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
 | clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
 | routing, antennas | clean | sign-off routing and antenna pass (0 opens, 0 shorts, 0 router violations) | sign-off routing, antenna | met |
 | DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes), LVS clean | sign-off drc, lvs | met |
@@ -101,21 +106,26 @@ Open, each listed in `signoff/pending` with its figure:
   ring's write data into K0 (1.76 ns against 0.595 ns), and 2 over
   capacitance (355 fF against 300 fF), route_10. The ECO buffers macro
   inputs chosen on the extraction before its full route.
-- Clock insertion delay: `check_clocks` reads 3.081 ns on `clk` at the slow
-  corner in every mode (route_10), over the 3.0 ns limit, where the ECO's
-  balance planned 2.301 to 2.706 ns on its own extraction. Skew is within
-  its limit (0.584 ns).
-- The own checks after `check_clocks` in route_10's `make signoff`
-  (`check_power`, `check_ir_bist`, `check_floorplan` and the repeat of
-  `check_saturation` and `check_ir`) and the release run did not finish
-  before the build ended; their rows give route_8's figures or the views
-  stage's.
+- Clock insertion delay and idle power: `check_clocks` reads 3.081 ns on
+  `clk` at the slow corner in every mode (limit 3.0 ns) and `check_power`
+  15.39% idle power (limit 15%), both route_10. Their cause is one detoured
+  clock net that the ECO's balance padded the tree up to (run route_11); the
+  repair (8b5249a) has been built only in route_12, whose band-1 trunk net
+  was open: there `check_power` read 14.53% and `check_clocks` could not
+  measure, so the main line has no passing figure for either yet.
+- The ECO: its estimate reads 1.2 to 1.5 ns better than the extraction after
+  its route, and each detailed route of it ends on a few shorts at P1's pin
+  edge where band U meets row N, on which it spends most of its time. Routing
+  only the changed nets (route_12) did not narrow the gap, left those shorts
+  real, broke a kept trunk net and crashed the router in its second round;
+  it is dropped again.
 - The block size against the requirements' figure (61,346 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
 The run records in `runs/` give the causes and the next steps: `route_10`
-for the main line and the latest build through sign-off, `route_6` for
-release 1.0.
+for the main line and the latest build through sign-off, `route_11` and
+`route_12` for the ECO trials and the clock detour, `route_6` for release
+1.0.
 
 ## Using it
 
