@@ -33,7 +33,8 @@ route_10's database. Run route_12 carried that repair together with an ECO
 that routes only the changed nets; it ended in SIGNOFF FAIL because that
 route left an open on the band-1 trunk net and a short at P1's pin edge, and
 it is not the main line. Its sign-off read the mean clock arrival of the
-registers 0.52 ns earlier than route_10's (2.139 against 2.658 ns at slow).
+registers 0.52 ns earlier than route_10's (2.139 against 2.658 ns at slow),
+and its `check_power` read 14.53% idle power.
 The route of changed nets is dropped again at b1db3ea: the flow at a5ce061 is
 route_10's full ECO route with the detour repair, and it has not been built
 through sign-off yet.
