@@ -198,13 +198,20 @@ def align(axial, stereo, road):
     if latest is None or any(event != latest and not _behind(event, latest) for event in upcoming):
         raise ValueError(f"next events {upcoming} do not lie within half the event range")
 
-    for stream in range(3):
-        while upcoming[stream] != latest:
-            index = _next_marker(streams[stream], starts[stream], markers[stream])
-            if index is None:
-                return None
-            starts[stream] = index + 1
-            upcoming[stream] = (streams[stream][index] + 1) & 0xFF
+    # A discarded marker can move a stream past the latest one, which the others then
+    # follow, until all three agree.
+    while any(event != latest for event in upcoming):
+        for stream in range(3):
+            if _behind(upcoming[stream], latest):
+                index = _next_marker(streams[stream], starts[stream], markers[stream])
+                if index is None:
+                    return None
+                starts[stream] = index + 1
+                upcoming[stream] = (streams[stream][index] + 1) & 0xFF
+        ahead = [event for event in upcoming if not any(_behind(event, other) for other in upcoming)]
+        if not ahead or any(event != ahead[0] and not _behind(event, ahead[0]) for event in upcoming):
+            raise ValueError(f"next events {upcoming} do not lie within half the event range")
+        latest = ahead[0]
 
     return [words[start:] for words, start in zip(streams, starts)]
 

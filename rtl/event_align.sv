@@ -16,10 +16,10 @@ module event_align (
 
   logic [2:0][1:0] state;
   logic [2:0][7:0] next_event;
-  logic [7:0]      latest;
   logic [7:0]      newest;
   logic [2:0]      behind;
   logic            all_found;
+  logic            all_agree;
 
   // Modulo-256 order over a half range of 128.
   function automatic logic is_behind(input logic [7:0] event_number, input logic [7:0] reference);
@@ -41,9 +41,15 @@ module event_align (
 
   assign all_found = state[0] == WAIT && state[1] == WAIT && state[2] == WAIT;
 
+  // The streams start together, once all three are catching up and their next events
+  // agree. A discarded marker can move a stream past the newest, so the newest is taken
+  // from the current next events in every cycle.
+  assign all_agree = state[0] == CATCHUP && state[1] == CATCHUP && state[2] == CATCHUP
+                  && next_event[0] == next_event[1] && next_event[1] == next_event[2];
+
   // STREAM CONTROL
   for (genvar i = 0; i < 3; i++) begin : g_stream
-    assign behind[i]  = is_behind(next_event[i], latest);
+    assign behind[i]  = is_behind(next_event[i], newest);
     assign discard[i] = head_valid[i] && (state[i] == SEEK || (state[i] == CATCHUP && behind[i]));
     assign run[i]     = state[i] == RUN;
 
@@ -65,9 +71,9 @@ module event_align (
             end
           end
           CATCHUP: begin
-            if (!behind[i]) begin
+            if (all_agree) begin
               state[i] <= RUN;
-            end else if (head_valid[i] && head_marker[i]) begin
+            end else if (discard[i] && head_marker[i]) begin
               next_event[i] <= head_event[i] + 8'd1;
             end
           end
@@ -75,14 +81,6 @@ module event_align (
           end
         endcase
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      latest <= 8'd0;
-    end else if (all_found) begin
-      latest <= newest;
     end
   end
 
