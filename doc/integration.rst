@@ -436,9 +436,11 @@ out.
 A register write reaches the core within 32 ``ring_clk`` cycles after its
 frame ends. Memories are written only while the core is drained:
 
-1. Write ``CONTROL.pause`` = 1 and poll ``STATUS.drained``.
-2. Send each memory write at least 20 ``ring_clk`` cycles after the last, or
-   poll ``STATUS`` bit 1 between them. A refused write sets ``ERROR`` bit 0 or
+1. Write ``CONTROL.pause`` = 1 and poll ``STATUS.drained``. After a core
+   reset, poll it only from 32 ``ring_clk`` cycles after the pause frame ends.
+2. Send each memory write at least 20 ``ring_clk`` cycles after the last (from
+   the eleventh byte of one frame to the eleventh byte of the next), or poll
+   ``STATUS`` bit 1 between them. A refused write sets ``ERROR`` bit 0 or
    bit 1 and leaves the memory unchanged.
 3. Clear pause after the last write has been done.
 

@@ -166,7 +166,8 @@ the second. A track record:
      - record type, 0 for a track
    * - 0
      - 62
-     - candidate truncation: a layer of the road had more than 8 candidates
+     - candidate truncation: a layer of the road had more than 8 candidates,
+       or a paired layer more than 8 axial clusters in its superstrip
    * - 0
      - 61
      - combination cap: the road had more than 64 combinations
@@ -273,8 +274,9 @@ stream moves to the other bank. A stream may write to a bank only while its
 own bit there is clear, so it waits (ready low) when it reaches a bank that
 still holds an event. The bank is full when both bits are set.
 
-Roads of an event are processed only after their bank is full. The road
-marker ends the event. Once every road of the event has read its clusters,
+Roads of an event are processed only after their bank is full. The road port
+takes one word of the event and then holds ``road_ready`` low until the bank
+is full. The road marker ends the event. Once every road of the event has read its clusters,
 both bits of the bank are cleared and the bank can take a new event. Roads and
 markers use the banks in the same alternating order, starting with bank 0
 after a reset. So the clusters of event N+1 can be written while the roads of
@@ -305,17 +307,22 @@ After a core reset the three senders may be anywhere in their streams. The
 block therefore discards every word of each stream up to and including that
 stream's first marker. The event number of that marker says which event the
 stream will send next (event number + 1, modulo 256). A stream that has found
-its first marker waits (ready low) until all three have found theirs. The
-streams whose next event is behind the latest one, in modulo-256 order over a
-half range of 128, then discard whole events (up to and including each marker)
-until all three agree. After each discarded event the stream's next event is
-that event's marker number plus one. Normal operation then starts with the
-agreed event in bank 0. Next events exactly 128 apart are outside the
-procedure's range, and the outcome is then undefined.
+its first marker takes at most two more words into its input buffer, then
+waits (ready low) until all three have found theirs. The streams whose next
+event is behind the latest one, in modulo-256 order over a half range of 128,
+then discard whole events (up to and including each marker) until all three
+agree. After each discarded event the stream's next event is that event's
+marker number plus one, which can take it past the others, and they then
+discard in turn. Until all three agree, the streams that are not discarding
+take no more words than their input buffer holds. Normal operation then
+starts with the agreed event in bank 0, on all three streams in the same
+cycle. Next events exactly 128 apart are outside the procedure's range, and
+the outcome is then undefined.
 
 So a sender that starts from nothing must send a marker first. The testbench
 and users send a marker of event number N-1 ahead of event N after every core
-reset.
+reset. A sender either goes on with its stream across a core reset or restarts
+it before it offers any word after the reset ends.
 
 Roads and candidates
 --------------------
@@ -437,7 +444,7 @@ combinations issued less one, and must be at most 4.0.
 The road latency is counted in ``clk`` cycles from the edge at which a road is
 accepted to the edge at which the last beat of its last track is accepted. For
 a road with one combination that passes the cut, entering an idle pipeline
-with ``track_ready`` held high, it must be at most 28 cycles. The scan of a
+with ``track_ready`` held high, the requirements limit it to 28 cycles. The scan of a
 paired layer starts in the stereo superstrip that holds the low end of the
 first axial candidate's window. In a superstrip of up to 6 clusters the
 latency grows by one cycle for each cluster ahead of the window. A larger
@@ -446,7 +453,14 @@ up to 17 of its clusters lie ahead of the window, and by one more for each
 further cluster. The search is left out, and the latency grows as in a small
 superstrip, when the superstrip starts within the first 5 clusters of its bank
 and 252 or more clusters of the bank lie in or below the stereo superstrip
-that holds the top of the paired axial superstrip plus the high bound.
+that holds the top of the paired axial superstrip plus the high bound. The
+28-cycle limit is therefore missed with 18 or more clusters ahead of the
+window in a searched superstrip, and with 7 or more where the search is left
+out.
+
+With ``MULTS_PER_COLUMN`` = 1 a combination takes 8 cycles and every latency
+is 4 cycles longer, so the 28-cycle limit is missed with 3 or more clusters
+ahead of the window.
 
 Backpressure
 ............
@@ -495,8 +509,12 @@ hop count minus one (modulo 256). A chip that acts on a read of a register
 replaces data bytes 3 to 10 with the register's value on the way out. Reads
 of a memory are refused, set ``ERROR`` bit 3, and their data bytes pass
 unchanged. A frame that ends
-before 11 bytes is discarded and flagged. Bytes past the eleventh are ignored
-and flagged, and the first 11 bytes take effect. Length errors are flagged only by the chip that acts on the
+before 11 bytes is discarded and flagged. Its data bytes that have arrived are
+still replaced. Bytes past the eleventh are ignored and flagged, and the first
+11 bytes take effect. The length is flagged after the first 11 bytes have
+acted, so a write of 1 to ``ERROR`` bit 2 in such a frame leaves the bit set.
+After a ring reset the rest of a frame in progress is taken as a frame of its
+own. Length errors are flagged only by the chip that acts on the
 frame, and command bits 3:2 are not checked. Every byte is forwarded in every
 case.
 
@@ -557,7 +575,8 @@ The ring sends all of them together to the core whenever it has no memory
 write to send, so a register write reaches the core within 32 ``ring_clk``
 cycles after the frame ends. After a core reset, ``road_ready`` stays low
 until the core has received the settings once. After a ring reset the
-registers return to their reset values and the core follows them.
+registers return to their reset values and the core follows them. Each paired
+layer of a road uses the window bounds held when its stereo scan starts.
 
 Pause and memory writes
 .......................
@@ -565,6 +584,8 @@ Pause and memory writes
 Patterns and constants may change only while no road is in the block. With
 ``CONTROL.pause`` set, road acceptance stops after the next road marker, or at
 once if no road has been accepted since the last marker or the core reset.
+``road_ready`` then stays low for every road-stream word, so the road stream's
+alignment after a core reset waits until pause is cleared.
 Whether a road offered in the cycle in which pause reaches the core is still
 accepted is free. The
 core is drained when acceptance has stopped at an event boundary (or no road
@@ -577,8 +598,10 @@ earlier memory write is pending. Otherwise it is refused, the memory is not
 written, and ``ERROR`` bit 0 or bit 1 is set. An accepted write sets
 ``STATUS`` bit 1 until the core has written the memory, which takes at most
 20 ``ring_clk`` cycles. Software must set pause, poll ``STATUS.drained``,
-and then send memory writes at least 20 ``ring_clk`` cycles apart or poll bit
-1 between them. Pause must stay set until the last write is done. Clearing
+and then send memory writes at least 20 ``ring_clk`` cycles apart (from the
+eleventh byte of one frame to the eleventh byte of the next) or poll bit 1
+between them. After a core reset, poll ``STATUS.drained`` only from 32
+``ring_clk`` cycles after the pause frame ends. Pause must stay set until the last write is done. Clearing
 pause lets roads in again at once.
 
 Resets
@@ -612,6 +635,8 @@ once when ``rst_n`` falls. The core's own state is cleared from the second
 edges to keep the macros' pins stable. The core leaves reset at the second
 ``clk`` edge after ``rst_n`` rises. The ring and the TAP enter reset at once
 and leave it at the second edge of their own clock.
+While the core is in reset, ``STATUS.drained`` reads 0 and a pending memory
+write stays pending.
 
 Transfers between the domains use four-phase handshakes. A core reset during a
 memory write never loses it: the write is done after the reset if it was not
