@@ -60,10 +60,13 @@ $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES) design.json
 # LIMIT CHECKS OF THE BENCH
 # Each run passes at the specification's limit. With the limit set one step below
 # the figure that it measured, it must fail on its own check and on nothing else.
+# The slowest roads of latency_full have more stereo clusters ahead than the
+# 28 cycles cover, and their own limits are higher, so that run is tightened
+# with +latency_ceiling, which caps every road.
 # A limit above the specification's must be refused, and a latency road that gives
 # no track (every track cut) must fail rather than drop out of the figure.
 LIMIT_RUNS := latency:road_latency_cycles:latency_limit:R4_stereo_scan_latency:1 \
-  latency_full:road_latency_cycles:latency_limit:SR2_latency_full_superstrips:1 \
+  latency_full:road_latency_cycles:latency_ceiling:SR2_latency_full_superstrips:1 \
   workload:fit_cycles_per_combination:fit_limit:R2_fit_rate:0.001
 
 bench-limits: $(BENCH_DIR)/obj/bench

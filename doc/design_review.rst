@@ -125,8 +125,11 @@ the run or check that covers it. Bench runs are named as in the verification not
        end with one probe per cycle before the linear reads, which reach the
        window within 6 cycles while up to 17 clusters lie ahead of it. A
        search adds at most 4 reads and is left out where the scan could then
-       pass 256 reads.
-     - bench ``latency_full``, figure ``road_latency_cycles`` (28 cycles)
+       pass 256 reads. The limit stays missed with 18 or more clusters ahead
+       in a searched superstrip and 7 or more where the search is left out,
+       and is listed as open.
+     - bench ``latency_full``, figure ``road_latency_cycles`` (51 cycles with
+       40 clusters ahead)
    * - S3
      - An asynchronous assertion of the core reset moves the address and
        enable inputs of a selected macro inside its setup and hold window,
@@ -145,8 +148,10 @@ the run or check that covers it. Bench runs are named as in the verification not
      - high
      - Every event ends with a marker word on each stream that carries the
        event number. After a core reset each stream is discarded through its
-       first marker, then whole events until the three agree.
-     - bench ``reset_core``, ``streams_skew``
+       first marker, then whole events until the three agree, and all three
+       start together.
+     - bench ``reset_core`` (with each stream behind by a marker that jumps
+       past the others), ``streams_skew``
    * - S5
      - After a reset of one domain the core's copies of cut, windows and pause
        differ from the ring registers, and no write refreshes them.

@@ -41,6 +41,8 @@ class Case:
         self.fill = None
         self.main = self.post = None
         self.expected = self.post_expected = None
+        self.realign = []               # (streams, expected) after each further core reset
+        self.allowance = None           # cycles over the latency limit, one per road word
 
     def noise(self, bits):
         return self.rng.getrandbits(bits) if self.filler else 0
@@ -309,6 +311,105 @@ def workload():
 
 
 # LATENCY
+def stereo_scans(axial, stereo, superstrips, windows):
+    """Clusters ahead, superstrip size and whether the search is left out, for each paired layer."""
+    scans = []
+    for s, layer in enumerate(m.PAIRED_AXIAL_LAYER):
+        low, high = windows[s]
+        bank = sorted(stereo[s])
+        first = min(a for a in axial[layer] if m.superstrip(a) == superstrips[layer])
+        edge = max(first + low, 0)
+        strip = m.superstrip(edge)
+        size = sum(1 for p in bank if m.superstrip(p) == strip)
+        ahead = sum(1 for p in bank if m.superstrip(p) == strip and p < edge)
+        starts = sum(1 for p in bank if m.superstrip(p) < strip)
+        top = m.superstrip(min(strip_start(superstrips[layer]) + STRIP - 1 + high, TOP))
+        left_out = starts < 5 and sum(1 for p in bank if m.superstrip(p) <= top) >= 252
+        scans.append((ahead, size, left_out))
+    return scans
+
+
+def latency_allowance(scans):
+    """Cycles over the 28-cycle latency limit that the stereo scan growth rule allows a road.
+
+    The limit holds while a scan grows by up to 6 cycles, the most that the rule
+    gives for 17 clusters ahead in a searched superstrip. Each further cluster
+    there adds a cycle, as does each cluster past the sixth where the scan takes
+    one cluster a cycle (a small superstrip or a search left out).
+    """
+    growth = [ahead if left_out or size <= 6 else 6 + max(0, ahead - 17) for ahead, size, left_out in scans]
+    return max(0, max(growth) - 6)
+
+
+def place_road(rng, axial, stereo, superstrips, ahead, windows, after):
+    """One cluster on each axial layer, and on each paired layer a window with clusters ahead and after."""
+    for layer in range(5):
+        start = strip_start(superstrips[layer])
+        if layer % 2:
+            axial[layer].append(start + rng.randrange(STRIP))
+            continue
+        s = layer // 2
+        low, high = windows[s]
+        a = start + 20 * ahead[s] + rng.randint(10, 30)
+        axial[layer].append(a)
+        stereo[s] += rng.sample(range(start, a + low), ahead[s])
+        stereo[s].append(rng.randint(a + low, a + high))
+        stereo[s] += rng.sample(range(a + high + 1, start + STRIP), after[s])
+
+
+def crowded_events(case, first, windows, sectors):
+    """Roads with more stereo clusters ahead of a window than the 28-cycle limit covers.
+
+    In the first event the superstrips are large and searched, with 17, 18 and
+    40 clusters ahead. In the second, superstrips 0 and 1 of each stereo layer
+    hold 254 of its 256 clusters, so the search is left out for the road whose
+    window lies in superstrip 0, with 6, 7 and 10 clusters ahead.
+    """
+    rng = case.rng
+    free = [number for number in range(m.PATTERNS) if number not in case.patterns]
+    numbers = rng.sample(free, 7)
+    events, allowances = [], []
+
+    # clusters ahead per road, superstrips per layer and road, stereo superstrip that takes the fill
+    plans = [(((17, 0, 0), (0, 18, 0), (0, 0, 40), (40, 18, 17)),
+              [rng.sample(range(16), 4) for _ in range(5)], None)]
+    strips = [rng.sample(range(2, 16), 3) for _ in range(5)]
+    for s, layer in enumerate(m.PAIRED_AXIAL_LAYER):
+        strips[layer][s] = 0
+    plans.append((((7, 0, 0), (0, 6, 0), (0, 0, 10)), strips, 1))
+
+    for index, (aheads, strips, crowded) in enumerate(plans):
+        roads = [numbers.pop() for _ in aheads]
+        axial = [[] for _ in range(5)]
+        stereo = [[] for _ in range(3)]
+        for slot, (number, ahead) in enumerate(zip(roads, aheads)):
+            superstrips = [strips[layer][slot] for layer in range(5)]
+            case.load_pattern(number, superstrips, sectors[slot % 2])
+            after = [15 if crowded is None or slot == s else 0 for s in range(3)]
+            place_road(rng, axial, stereo, superstrips, ahead, windows, after)
+
+        for layer in range(5):
+            unused = [strip for strip in range(16) if strip not in strips[layer]]
+            while len(axial[layer]) < m.CLUSTERS_PER_LAYER:
+                axial[layer].append(strip_start(rng.choice(unused)) + rng.randrange(STRIP))
+            if layer % 2 == 0:
+                s = layer // 2
+                fill = [crowded] if crowded is not None else unused
+                for count in range(m.CLUSTERS_PER_LAYER - len(stereo[s])):
+                    stereo[s].append(strip_start(fill[count % len(fill)]) + rng.randrange(STRIP))
+
+        scans = [stereo_scans(axial, stereo, case.patterns[number][0], windows) for number in roads]
+        for number, ahead, scan in zip(roads, aheads, scans):
+            require(case, [k for k, _, _ in scan] == list(ahead), f"road {number:03x}: clusters ahead {scan}")
+            require(case, [left for _, _, left in scan] == [crowded is not None and k > 0 for k in ahead],
+                    f"road {number:03x}: search left out {scan}")
+        allowances.append([latency_allowance(scan) for scan in scans])
+        events.append(case.event(first + index, axial, stereo, roads))
+
+    require(case, allowances == [[0, 1, 23, 23], [1, 0, 4]], f"allowances {allowances}")
+    return events, allowances
+
+
 def latency_case(name, seed, event_count, full):
     case = Case(name, seed)
     rng = case.rng
@@ -325,7 +426,7 @@ def latency_case(name, seed, event_count, full):
         case.load_pattern(number, [order[layer][4 * group + slot] for layer in range(5)],
                           sectors[index % 2])
 
-    events, road_index, scanned = [], 0, []
+    events, road_index, scanned, allowances = [], 0, [], []
     for index in range(event_count):
         group = index % groups
         roads = patterns[4 * group:4 * group + 4]
@@ -380,9 +481,19 @@ def latency_case(name, seed, event_count, full):
                 edge = a + windows[s][0]
                 scanned.append(sum(1 for p in stereo[s]
                                    if m.superstrip(p) == m.superstrip(edge) and p < edge))
+        allowances.append([latency_allowance(stereo_scans(axial, stereo, case.patterns[number][0], windows))
+                           for number in roads])
         events.append(case.event(0x90 + index, axial, stereo, roads))
+    require(case, all(allowance == 0 for event in allowances for allowance in event), "a regular road allowed over 28 cycles")
+
+    if full:
+        crowded, more = crowded_events(case, 0x90 + event_count, windows, sectors)
+        events += crowded
+        allowances += more
 
     case.main = case.streams(events)
+    case.allowance = [0] + [allowance for event in allowances for allowance in event + [0]]
+    require(case, len(case.allowance) == len(case.main[2]), "allowances out of step with the roads")
     trace = []
     case.expected = case.model(case.main, trace=trace)
     require(case, sorted(set(scanned)) == list(range(16 if full else 5)), "clusters ahead of the window")
@@ -700,6 +811,77 @@ def lagging_start(case, streams, stream, lag=127):
     return tuple(streams)
 
 
+def behind(event, reference):
+    return 0 < (reference - event) % 256 < 128
+
+
+def newest(events):
+    return next(event for event in events if not any(behind(event, other) for other in events))
+
+
+def short_events(*numbers):
+    return [(number & 0xFF, False) for number in numbers]
+
+
+def whole_events(first, last):
+    return [(number & 0xFF, True) for number in range(first, last + 1)]
+
+
+def planned_streams(case, events, plans):
+    """Three streams from plans of (event number, whole) pairs.
+
+    A whole event sends its words from events and a short one a single word,
+    each followed by its marker. The first entry of a plan is its marker alone.
+    """
+    sent = {event.number: case.streams([event], startup=False) for event in events}
+    streams = []
+    for stream, plan in enumerate(plans):
+        words = []
+        for index, (number, whole) in enumerate(plan):
+            if whole:
+                words += sent[number][stream]
+                continue
+            if stream == 2:
+                if index:
+                    words.append(m.road_word(case.rng.choice(sorted(case.patterns)), case.noise(5)))
+                words.append(m.road_marker(number, case.noise(7)))
+            else:
+                if index:
+                    layers = m.AXIAL_LAYERS if stream == 0 else m.STEREO_LAYERS
+                    words.append(case.cluster(case.rng.randrange(layers), case.rng.randrange(TOP + 1)))
+                words.append(m.cluster_marker(number, case.noise(23)))
+        streams.append(words)
+    return tuple(streams)
+
+
+def next_events(streams):
+    """Next event of each stream after its first marker, and the index past that marker."""
+    markers = (m.is_cluster_marker, m.is_cluster_marker, m.is_road_marker)
+    found = []
+    for words, is_marker in zip(streams, markers):
+        index = next(i for i, word in enumerate(words) if is_marker(word))
+        found.append(((words[index] + 1) & 0xFF, index + 1))
+    return found
+
+
+def start_at_first_latest(streams):
+    """Each stream from where it would start if it compared only with the newest first next event.
+
+    A stream that is not behind that event starts at once, so a stream whose
+    discarded marker jumps past it starts alone at its new event.
+    """
+    markers = (m.is_cluster_marker, m.is_cluster_marker, m.is_road_marker)
+    found = next_events(streams)
+    latest = newest([event for event, _ in found])
+    started = []
+    for (event, start), words, is_marker in zip(found, streams, markers):
+        while behind(event, latest):
+            index = next(i for i in range(start, len(words)) if is_marker(words[i]))
+            event, start = (words[index] + 1) & 0xFF, index + 1
+        started.append(words[start:])
+    return started
+
+
 # REGISTER RING
 def ring():
     case = Case("ring", 701)
@@ -748,6 +930,39 @@ def reset_core():
     require(case, [e["road_event"] for e in events_of(trace)] == list(range(6)), "alignment")
     require(case, case.model(case.post, settings=m.Settings()) != case.post_expected, "settings unseen")
     require(case, len(case.memory_writes) >= 24, "too few writes for the reset sweep")
+
+    # One stream behind after each further core reset. Its second discarded marker
+    # jumps four events past the others, and in the last sequence the road stream,
+    # catching up in turn, jumps four past that.
+    sequences = [
+        (0xA1, 0xA7, 0xA5, [short_events(0xA0) + whole_events(0xA1, 0xA7),
+                            short_events(0xA0) + whole_events(0xA1, 0xA7),
+                            short_events(0x9E, 0x9F, 0xA4) + whole_events(0xA5, 0xA7)]),
+        (0xFE, 0x104, 0x02, [short_events(0xFB, 0xFC, 0x101) + whole_events(0x102, 0x104),
+                             short_events(0xFD) + whole_events(0xFE, 0x104),
+                             short_events(0xFD) + whole_events(0xFE, 0x104)]),
+        (0x40, 0x4A, 0x48, [short_events(0x3F) + whole_events(0x40, 0x4A),
+                            short_events(0x3D, 0x3E, 0x43) + whole_events(0x44, 0x4A),
+                            short_events(0x3F) + whole_events(0x40, 0x40) + short_events(0x47)
+                            + whole_events(0x48, 0x4A)]),
+    ]
+    for first, last, agreed, plans in sequences:
+        events = random_events(case, first, last - first + 1, roads=(3, 6), lonely=0.0)
+        streams = planned_streams(case, events, plans)
+        trace = []
+        expected = case.model(streams, trace=trace)
+        ends = events_of(trace)
+        found = [event for event, _ in next_events(streams)]
+        latest = newest(found)
+        late = [stream for stream in range(3) if behind(found[stream], latest)]
+        require(case, len(late) == 1 and behind(latest, agreed), f"no jump past event {latest:02x}")
+        require(case, [end["road_event"] for end in ends] == [(agreed + k) & 0xFF for k in range(3)],
+                f"aligned events not from {agreed:02x}")
+        require(case, all(end["ended"] == {"axial": end["road_event"], "stereo": end["road_event"]}
+                          and end["tracks"] > 0 for end in ends), f"event mismatch or no track from {agreed:02x}")
+        require(case, case.model(start_at_first_latest(streams), after_reset=False) != expected,
+                f"a start at event {latest:02x} gives the same output")
+        case.realign.append((streams, expected))
     return case
 
 
@@ -873,6 +1088,8 @@ def write_case(root, case):
     sizes = [len(case.memory_writes), len(case.register_writes), len(axial), len(stereo), len(road),
              len(case.expected), len(post[0]), len(post[1]), len(post[2]),
              len(case.post_expected or [])]
+    for streams, expected in case.realign:
+        sizes += [len(words) for words in streams] + [len(expected)]
     write_hex(os.path.join(directory, "sizes.hex"), [f"{size:x}" for size in sizes])
     write_hex(os.path.join(directory, "memory.hex"),
               [f"{target:x} {address:03x} {data:016x}" for target, address, data in case.memory_writes])
@@ -881,18 +1098,25 @@ def write_case(root, case):
     for name, words, digits in (("axial", axial, 8), ("stereo", stereo, 8), ("road", road, 4)):
         write_hex(os.path.join(directory, f"{name}.hex"), [f"{word:0{digits}x}" for word in words])
     write_hex(os.path.join(directory, "expected.hex"), beat_rows(case.expected))
+    if case.allowance is not None:
+        write_hex(os.path.join(directory, "allowance.hex"), [f"{allowance:x}" for allowance in case.allowance])
     if case.post is not None:
         for name, words, digits in (("post_axial", post[0], 8), ("post_stereo", post[1], 8),
                                     ("post_road", post[2], 4)):
             write_hex(os.path.join(directory, f"{name}.hex"), [f"{word:0{digits}x}" for word in words])
         write_hex(os.path.join(directory, "post_expected.hex"), beat_rows(case.post_expected))
+    for number, (streams, expected) in enumerate(case.realign, 1):
+        for name, words, digits in zip(("axial", "stereo", "road"), streams, (8, 8, 4)):
+            write_hex(os.path.join(directory, f"realign_{number}_{name}.hex"), [f"{word:0{digits}x}" for word in words])
+        write_hex(os.path.join(directory, f"realign_{number}_expected.hex"), beat_rows(expected))
     return sizes
 
 
 def estimate(case, sizes):
     """Rough clk cycles: ring loads, then the longest of the streams and the fit."""
     cycles = WRITE_CYCLES * sizes[0] + 60 * sizes[1]
-    for words, beats in ((sizes[2:5], sizes[5]), (sizes[6:9], sizes[9])):
+    groups = [(sizes[2:5], sizes[5])] + [(sizes[i:i + 3], sizes[i + 3]) for i in range(6, len(sizes), 4)]
+    for words, beats in groups:
         cycles += max(max(words), 2 * beats, 1) if max(words) else 0
     return cycles
 

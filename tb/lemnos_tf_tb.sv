@@ -7,9 +7,13 @@ module lemnos_tf_tb;
   localparam int MEMORY_DEPTH   = 4096;
   localparam int REGISTER_DEPTH = 256;
   localparam int STALL_LIMIT    = 60000;     // clk cycles without any transfer
+  localparam int REALIGN_LIMIT  = 3;         // sequences after further core resets
 
   // Limits of the interface specification. The plusargs +latency_limit and
   // +fit_limit can only tighten them, to show that each check fails.
+  // A road whose stereo scan the specification lets grow past the limit gets
+  // that many cycles more, from allowance.hex. +latency_ceiling caps every
+  // road as well, so that the check can be shown to fail on such a road.
   localparam int  LATENCY_LIMIT  = 28;       // clk cycles, one-combination road into an idle pipeline
   localparam real FIT_LIMIT      = 4.0;      // clk cycles per combination, saturated event
 
@@ -140,18 +144,21 @@ module lemnos_tf_tb;
   int     seed = 1;
   int     errors = 0;
   int     latency_limit = LATENCY_LIMIT;
+  int     latency_ceiling = 32'h7FFF_FFFF;
   real    fit_limit = FIT_LIMIT;
   bit     monitors_on = 1'b0;
   string  passed_checks [0:31];
   int     passed_count = 0;
 
-  logic [63:0] sizes [0:9];
+  logic [63:0] sizes [0:10+4*REALIGN_LIMIT-1];
   logic [63:0] memory_image [0:3*MEMORY_DEPTH-1];
   logic [63:0] register_image [0:2*REGISTER_DEPTH-1];
   int          memory_writes = 0;
   int          register_writes = 0;
   int          post_beats = 0;
   int          post_words [0:2];
+  int          realign_count = 0;
+  logic [7:0]  road_allowance [0:STREAM_DEPTH-1];
 
   task automatic step(input string message);
     $display("%0t %s: %s", $time, test_name, message);
@@ -214,6 +221,9 @@ module lemnos_tf_tb;
       fail({"no case files in ", case_dir});
       finish_run();
     end
+    // Counts past the tenth are cleared first, as only reset_core lists further sequences.
+    foreach (sizes[i])
+      sizes[i] = '0;
     $readmemh(case_file("sizes.hex"), sizes);
     memory_writes   = int'(sizes[0]);
     register_writes = int'(sizes[1]);
@@ -221,6 +231,9 @@ module lemnos_tf_tb;
     post_words[1]   = int'(sizes[7]);
     post_words[2]   = int'(sizes[8]);
     post_beats      = int'(sizes[9]);
+    realign_count   = 0;
+    while (realign_count < REALIGN_LIMIT && sizes[13 + 4 * realign_count] > 0)
+      realign_count++;
     if (memory_writes > MEMORY_DEPTH || register_writes > REGISTER_DEPTH) begin
       fail("case too large for the bench");
       finish_run();
@@ -233,6 +246,10 @@ module lemnos_tf_tb;
     stereo_source.load(case_file("stereo.hex"), int'(sizes[3]));
     road_source.load(case_file("road.hex"), int'(sizes[4]));
     track_sink.load(case_file("expected.hex"), int'(sizes[5]));
+    foreach (road_allowance[i])
+      road_allowance[i] = '0;
+    if (file_exists(case_file("allowance.hex")))
+      $readmemh(case_file("allowance.hex"), road_allowance);
     $display("CASE %s: %0d memory writes, %0d register writes, %0d axial, %0d stereo, %0d road words, %0d beats",
              case_dir, memory_writes, register_writes, sizes[2], sizes[3], sizes[4], sizes[5]);
   endtask
@@ -246,6 +263,17 @@ module lemnos_tf_tb;
     stereo_source.load(case_file("post_stereo.hex"), post_words[1]);
     road_source.load(case_file("post_road.hex"), post_words[2]);
     track_sink.load(case_file("post_expected.hex"), post_beats);
+  endtask
+
+  task automatic load_realign_streams(input int number);
+    string prefix;
+    int    group;
+    prefix = $sformatf("realign_%0d_", number);
+    group  = 10 + 4 * (number - 1);
+    axial_source.load(case_file({prefix, "axial.hex"}), int'(sizes[group]));
+    stereo_source.load(case_file({prefix, "stereo.hex"}), int'(sizes[group + 1]));
+    road_source.load(case_file({prefix, "road.hex"}), int'(sizes[group + 2]));
+    track_sink.load(case_file({prefix, "expected.hex"}), int'(sizes[group + 3]));
   endtask
 
   // EXPECTED RECORDS
@@ -552,6 +580,23 @@ module lemnos_tf_tb;
     endcase
   endfunction
 
+  function automatic logic [63:0] stream_word(input int stream, input int position);
+    case (stream)
+      0:       return axial_source.words[position];
+      1:       return stereo_source.words[position];
+      default: return road_source.words[position];
+    endcase
+  endfunction
+
+  function automatic string stream_name(input int stream);
+    case (stream)
+      0:       return "axial";
+      1:       return "stereo";
+      2:       return "road";
+      default: return "no";
+    endcase
+  endfunction
+
   task automatic set_limit(input int stream, input int limit);
     case (stream)
       0:       axial_source.limit = limit;
@@ -634,8 +679,10 @@ module lemnos_tf_tb;
   // LATENCY
   // Each road is offered alone once its event's clusters are in and the
   // output has been quiet, so it enters an idle pipeline.
-  int latency_worst = -1;
-  int latency_samples = 0;
+  int    latency_worst = -1;
+  int    latency_samples = 0;
+  int    latency_over = 0;
+  string latency_first_over = "";
 
   task automatic wait_output_quiet(input int quiet_cycles);
     while (track_sink.cycle - track_sink.last_accept_cycle < quiet_cycles)
@@ -673,12 +720,22 @@ module lemnos_tf_tb;
         wait_output_quiet(40);
         if (track_sink.received == previous + 2 && !track_sink.expected[2*previous+1][63]) begin
           int latency;
+          int limit;
           latency = int'(track_sink.accept_cycle[previous + 1] - accepted);
+          limit   = latency_limit + int'(road_allowance[position]);
+          if (limit > latency_ceiling)
+            limit = latency_ceiling;
+          $display("LATENCY road %h: %0d cycles, limit %0d", word, latency, limit);
           if (track_sink.expected[2*previous+1][60:51] != word[9:0])
             fail($sformatf("latency road %h: track of pattern %h", word, track_sink.expected[2*previous+1][60:51]));
           latency_samples++;
           if (latency > latency_worst)
             latency_worst = latency;
+          if (latency > limit) begin
+            if (latency_over == 0)
+              latency_first_over = $sformatf("road %h: %0d cycles, limit %0d", word, latency, limit);
+            latency_over++;
+          end
         end else begin
           fail($sformatf("latency road %h: %0d beats within 400 cycles, expected one track", word,
                          track_sink.received - previous));
@@ -707,9 +764,8 @@ module lemnos_tf_tb;
     end else begin
       $display("LATENCY %0d one-combination roads, longest %0d cycles", latency_samples, latency_worst);
       $display("FIGURE road_latency_cycles %0d", latency_worst);
-      named_check(full ? "SR2_latency_full_superstrips" : "R4_stereo_scan_latency",
-                  latency_worst <= latency_limit,
-                  $sformatf("longest road latency %0d cycles, limit %0d", latency_worst, latency_limit));
+      named_check(full ? "SR2_latency_full_superstrips" : "R4_stereo_scan_latency", latency_over == 0,
+                  $sformatf("%0d roads over their limit, first %s", latency_over, latency_first_over));
     end
   endtask
 
@@ -1190,12 +1246,95 @@ module lemnos_tf_tb;
              $time, axial_ready, stereo_ready, road_ready);
   endtask
 
+  // REALIGNMENT AFTER FURTHER CORE RESETS
+  // The stream whose first next event is behind another's, or -1.
+  function automatic int stream_behind();
+    logic [7:0] upcoming [0:2];
+    for (int s = 0; s < 3; s++)
+      upcoming[s] = 8'(stream_word(s, stream_marker_end(s, 1) - 1) + 1);
+    for (int s = 0; s < 3; s++)
+      for (int other = 0; other < 3; other++)
+        if (8'(upcoming[other] - upcoming[s]) inside {[8'd1:8'd127]})
+          return s;
+    return -1;
+  endfunction
+
+  // First end-of-event record of a sequence, for its summary line
+  logic [63:0] first_end_record = '0;
+  bit          first_end_seen = 1'b0;
+
+  always @(posedge clk)
+    if (track_valid === 1'b1 && track_ready && !track_last && track_data[63] && !first_end_seen) begin
+      first_end_record = track_data;
+      first_end_seen   = 1'b1;
+    end
+
+  // Unlike wait_traffic_done this returns once nothing has moved for a while,
+  // so that a sequence that stalls on a wrong pairing still lets the next one run.
+  task automatic wait_done_or_stalled(input int quiet_cycles);
+    longint last;
+    int     idle;
+    last = -1;
+    idle = 0;
+    while (!(track_sink.received >= track_sink.expected_beats && streams_done()) && idle < quiet_cycles) begin
+      longint progress;
+      @(posedge clk);
+      progress = axial_source.index + stereo_source.index + road_source.index + track_sink.received;
+      idle     = progress == last ? idle + 1 : 0;
+      last     = progress;
+    end
+    wait_clk(300);
+  endtask
+
+  // The senders offer their first words while the core is in reset, so every
+  // stream is offered back to back from the first cycle it is served.
+  task automatic realign_after_resets(output bit [2:0] covered, output string failed);
+    covered = '0;
+    failed  = "";
+    for (int n = 1; n <= realign_count; n++) begin
+      int late;
+      int errors_before;
+      hold_streams();
+      wait_clk(8);
+      #2.9;
+      rst_n = 1'b0;
+      #20;
+      load_realign_streams(n);
+      late = stream_behind();
+      if (late >= 0)
+        covered[late] = 1'b1;
+      step($sformatf("core reset with the %s stream behind", stream_name(late)));
+      errors_before  = track_sink.errors;
+      first_end_seen = 1'b0;
+      release_streams();
+      #140;
+      rst_n = 1'b1;
+      wait_done_or_stalled(2000);
+      step($sformatf("%0d of %0d beats received, %0d wrong", track_sink.received, track_sink.expected_beats,
+                     track_sink.errors - errors_before));
+      if (first_end_seen)
+        step($sformatf("first end of event: road %h axial %h stereo %h mismatch %b", first_end_record[55:48],
+                       first_end_record[47:40], first_end_record[39:32], first_end_record[57]));
+      if (track_sink.errors != errors_before || track_sink.received != track_sink.expected_beats) begin
+        if (failed != "")
+          failed = {failed, ", "};
+        failed = {failed, stream_name(late)};
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
+    bit [2:0] covered;
+    string    failed;
     power_on();
     core_reset_write_sweep();
     release_streams();
     core_reset_mid_traffic();
     wait_traffic_done("reset_core after the reset");
+    realign_after_resets(covered, failed);
+    named_check("alignment_past_the_latest_stream", covered == 3'b111 && failed == "",
+                covered != 3'b111 ? $sformatf("streams behind %b, each of the three is needed", covered) :
+                {"wrong output with the ", failed, " stream behind"});
     named_check("R6_core_reset_in_memory_write", memory_writes > 0, "no memory writes");
     named_check("first_cycle_after_core_reset", first_cycle_offered, "no word offered in the first cycle");
     named_check("SR3_memory_kept_through_core_reset", 1'b1, "");
@@ -1578,6 +1717,7 @@ module lemnos_tf_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("latency_ceiling=%d", latency_ceiling));
     void'($value$plusargs("fit_limit=%f", fit_limit));
     if (latency_limit > LATENCY_LIMIT || fit_limit > FIT_LIMIT)
       fail($sformatf("limits %0d cycles and %0.3f cycles per combination are above the specification's",
