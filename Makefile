@@ -41,7 +41,7 @@ GLOBAL_ROUTE_KEY := $(call key,$(SHIFT_REPAIR_KEY),flow/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl)
 ECO_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl $(call settings_part,ECO))
 FINAL_KEY := $(call key,$(ECO_KEY),flow/final.tcl flow/stream.py)
-VIEWS_KEY := $(call key,$(FINAL_KEY),flow/views.tcl flow/views_sdc.tcl $(call settings_part,VIEW CORNERS) checks/lef_abstract.py checks/timing_model.* checks/ir_workload.* checks/ir_session.tcl checks/ir_maps.py checks/workload_saturation.py)
+VIEWS_KEY := $(call key,$(FINAL_KEY),flow/views.tcl flow/views_sdc.tcl $(call settings_part,VIEW CORNERS) checks/lef_abstract.py checks/timing_model.* checks/ir_workload.* checks/ir_session.tcl checks/ir_maps.py checks/workload_saturation.py checks/power_ratio_activity.sh checks/saif_window.py)
 
 stamp = $(STAMP_DIR)/$(1).$($(2)_KEY)
 

@@ -228,7 +228,7 @@ def main():
         print(f"{rail}: worst {worst[2]:.3f} mV at {worst[3]} ({worst[0]:.1f}, {worst[1]:.1f}), "
               f"median bin {median:.3f} mV, median local drop {numpy.nanmedian(local_bins[rail][occupied]):.3f} mV")
         render(os.path.join(folder, f"ir_{rail}.png"), die, macros,
-               f"{rail} static drop at workload power{label}, worst {worst[2]:.2f} mV", [(p[0], p[1], p[2]) for p in points],
+               f"{rail} static drop at power-virus power{label}, worst {worst[2]:.2f} mV", [(p[0], p[1], p[2]) for p in points],
                worst[2], "mV")
 
     # POWER AND CLOCK MAPS
@@ -247,7 +247,7 @@ def main():
 
     density = cell_power / (BIN_UM * BIN_UM) * 1e6 * 1e3  # mW per mm2
     render(os.path.join(folder, "power_density.png"), die, macros,
-           f"Cell power density at workload power{label}, {BIN_UM:g} um bins", bin_values(density),
+           f"Cell power density at power-virus power{label}, {BIN_UM:g} um bins", bin_values(density),
            float(density.max()), "mW/mm2", fill_empty=False)
     render(os.path.join(folder, "clock_cells.png"), die, macros,
            f"Clock cells per {BIN_UM:g} um bin{label}", bin_values(clock_count.astype(float)),

@@ -25,7 +25,7 @@ mkdir -p "$IR_DIR"
 start=$(date +%s)
 
 # ACTIVITY
-checks/power_ratio_activity.sh workload || fail "no activity"
+checks/power_ratio_activity.sh workload virus || fail "no activity"
 python3 checks/workload_saturation.py "$ACTIVITY_DIR/workload.saif" "$ACTIVITY_DIR/workload.log" \
   > "$IR_DIR/saturation.log" 2>&1
 status=$?
@@ -35,13 +35,13 @@ tail -n 1 "$IR_DIR/saturation.log"
 # GRID ANALYSIS
 # The session is keyed by the content of its inputs, so that the views stage and the
 # check share one analysis.
-key=$( (echo "$ESTIMATE"; cat "$CHECK_DB" "$CHECK_SPEF" "$ACTIVITY_DIR/workload.key" checks/ir_workload.tcl checks/ir_session.tcl \
+key=$( (echo "$ESTIMATE"; cat "$CHECK_DB" "$CHECK_SPEF" "$ACTIVITY_DIR/virus.key" checks/ir_workload.tcl checks/ir_session.tcl \
   checks/power_ratio_session.tcl flow/settings.tcl constraints/func.sdc) | sha256sum | cut -c1-16)
 if [ "$(cat "$IR_DIR/analysis.key" 2>/dev/null)" = "$key" ] && grep -qs "^IR workload done" "$IR_DIR/workload.log"; then
   echo "Grid analysis of key $key reused"
 else
   rm -f "$IR_DIR"/analysis.key "$IR_DIR"/workload.log "$IR_DIR"/*.csv "$IR_DIR"/instances.tsv
-  IR_DIR=$IR_DIR IR_SAIF=$ACTIVITY_DIR/workload.saif IR_SCOPE=activity_top/bench/dut \
+  IR_DIR=$IR_DIR IR_SAIF=$ACTIVITY_DIR/virus.saif IR_SCOPE=activity_top/bench/dut \
     timeout 3600 openroad -no_splash -exit checks/ir_workload.tcl > "$IR_DIR/workload.log" 2>&1
   status=$?
   [ $status -eq 0 ] && grep -q "^IR workload done" "$IR_DIR/workload.log" ||
@@ -55,7 +55,7 @@ python3 checks/ir_maps.py "$IR_DIR" --run "${IR_RUN:-$CHECK_DB}" ${VIEW_DIR:+--v
 
 # RESULT
 # Static drop is linear in the cell currents, so the drop at 1.25 times the power is
-# 1.25 times the drop solved at the workload's own power.
+# 1.25 times the drop solved at the power virus's own power.
 grep -m1 "^Parasitics" "$IR_DIR/workload.log"
 echo "Database $CHECK_DB, netlist $CHECK_NETLIST, typical corner, kit resistances, rails fed at their TopMetal2 pins"
 python3 - "$IR_DIR" "$SUPPLY_MV" "$LIMIT_MV" "$VIRUS_SCALE" "$MIN_ANNOTATED_PCT" "$(( $(date +%s) - start ))" <<'EOF'
@@ -70,7 +70,7 @@ if not power:
     sys.exit(1)
 total_mw = float(power.group(3))
 share = 100.0 * int(power.group(4)) / int(power.group(5))
-print(f"workload power {total_mw:.3f} mW ({float(power.group(1)):.3f} mW standard cells, "
+print(f"power virus {total_mw:.3f} mW ({float(power.group(1)):.3f} mW standard cells, "
       f"{float(power.group(2)):.3f} mW macros), {share:.1f}% of pins annotated")
 problems = []
 if share < least:
@@ -90,16 +90,16 @@ for net in ("VDD", "VSS"):
     drop_mv = 1e3 * float(drop.group(1))
     virus_mv = scale * drop_mv
     verdict = "pass" if virus_mv <= limit_mv else "FAIL"
-    print(f"{net}: {drop_mv:.2f} mV at the workload's power, {virus_mv:.2f} mV ({100 * virus_mv / supply_mv:.3f}%) "
+    print(f"{net}: {drop_mv:.2f} mV at the power virus's power, {virus_mv:.2f} mV ({100 * virus_mv / supply_mv:.3f}%) "
           f"at {scale} times, limit {limit_mv:g} mV: {verdict}")
     if virus_mv > limit_mv:
-        problems.append(f"{net} drops {virus_mv:.2f} mV at {scale} times the workload's power, above {limit_mv:g} mV")
+        problems.append(f"{net} drops {virus_mv:.2f} mV at {scale} times the power virus's power, above {limit_mv:g} mV")
 for problem in problems:
     print(f"FAIL ir_workload: {problem}")
 if problems:
     sys.exit(1)
 print(f"PASS ir_workload: static drop within {limit_mv:g} mV on both rails at {scale} times the "
-      f"workload's power, {seconds} s")
+      f"power virus's power, {seconds} s")
 EOF
 status=$?
 grep -E "^(DROP|POWER|CLOCK) hot spots" "$IR_DIR/hot_spots.txt"

@@ -23,7 +23,7 @@ mkdir -p "$POWER_DIR"
 start=$(date +%s)
 
 # ACTIVITY
-checks/power_ratio_activity.sh idle workload || fail "no activity"
+checks/power_ratio_activity.sh idle virus || fail "no activity"
 
 # POWER
 measure() {
@@ -34,26 +34,26 @@ measure() {
 }
 measure idle "$IDLE_RUN"
 idle_pid=$!
-measure workload workload
-workload_pid=$!
+measure virus virus
+virus_pid=$!
 wait $idle_pid || fail "power of idle not reported, log in $POWER_DIR/power_idle.log"
-wait $workload_pid || fail "power of workload not reported, log in $POWER_DIR/power_workload.log"
+wait $virus_pid || fail "power of the power virus not reported, log in $POWER_DIR/power_virus.log"
 
 # RATIO
 read_figures() {
   grep -h "^POWER $1 " "$POWER_DIR/power_$1.log" | tail -n 1
 }
 idle=$(read_figures idle)
-workload=$(read_figures workload)
-[ -n "$idle" ] && [ -n "$workload" ] || fail "no POWER line in $POWER_DIR/power_*.log"
-grep -m1 "^Parasitics" "$POWER_DIR/power_workload.log"
+virus=$(read_figures virus)
+[ -n "$idle" ] && [ -n "$virus" ] || fail "no POWER line in $POWER_DIR/power_*.log"
+grep -m1 "^Parasitics" "$POWER_DIR/power_virus.log"
 echo "Database $CHECK_DB, netlist $CHECK_NETLIST, typical corner, idle activity from run $IDLE_RUN"
-python3 - "$idle" "$workload" "$LIMIT_PCT" "$MIN_ANNOTATED_PCT" "$(( $(date +%s) - start ))" <<'EOF'
+python3 - "$idle" "$virus" "$LIMIT_PCT" "$MIN_ANNOTATED_PCT" "$(( $(date +%s) - start ))" <<'EOF'
 import sys
 
-idle, workload, limit, least, seconds = sys.argv[1:]
+idle, virus, limit, least, seconds = sys.argv[1:]
 figures = {}
-for line in (idle, workload):
+for line in (idle, virus):
     words = line.split()
     values = dict(zip(words[2::2], words[3::2]))
     figures[words[1]] = values
@@ -63,9 +63,9 @@ for line in (idle, workload):
     if share < float(least):
         print(f"FAIL power_ratio: {words[1]} activity annotates {share:.1f}% of pins, below {least}%")
         sys.exit(1)
-ratio = 100.0 * float(figures["idle"]["cells_mw"]) / float(figures["workload"]["cells_mw"])
+ratio = 100.0 * float(figures["idle"]["cells_mw"]) / float(figures["virus"]["cells_mw"])
 verdict = "PASS" if ratio <= float(limit) else "FAIL"
-print(f"{verdict} power_ratio: idle standard-cell power is {ratio:.2f}% of the workload's "
+print(f"{verdict} power_ratio: idle standard-cell power is {ratio:.2f}% of the power virus's "
       f"(limit {limit}%), {seconds} s")
 sys.exit(0 if verdict == "PASS" else 1)
 EOF

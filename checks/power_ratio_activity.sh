@@ -15,12 +15,14 @@ fail() {
   exit 1
 }
 
-[ $# -gt 0 ] || fail "usage: $0 workload|mbist|idle..."
+[ $# -gt 0 ] || fail "usage: $0 workload|virus|mbist|idle..."
 needs_bench=0
 needs_idle=0
+needs_virus=0
 for run in "$@"; do
   case $run in
     workload|mbist) needs_bench=1 ;;
+    virus) needs_bench=1; needs_virus=1 ;;
     idle) needs_idle=1 ;;
     *) fail "unknown run $run" ;;
   esac
@@ -31,7 +33,7 @@ mkdir -p "$ACTIVITY_DIR"
 # CELL MODELS
 # Builds and runs are keyed by the content of their inputs, so that the power and
 # IR checks share one simulation of each run.
-key=$( (cat "$NETLIST" checks/power_ratio_cells.py checks/power_ratio_activity.sh "$LIBERTY" \
+key=$( (cat "$NETLIST" checks/power_ratio_cells.py checks/power_ratio_activity.sh checks/saif_window.py "$LIBERTY" \
   "$SRAM_DIR"/RM_IHPSG13_1P_512x*_c2_bm_bist.v; verilator --version) | sha256sum | cut -c1-16)
 bench_key=$(cat $BENCH_FILES | sha256sum | cut -c1-8)
 idle_key=$(sha256sum < checks/idle_tb.sv | cut -c1-8)
@@ -43,8 +45,8 @@ if [ ! -f "$cells" ]; then
 fi
 
 # SIMULATORS
-# The bench stays unchanged, and a wrapper around it dumps the whole run, as the
-# power sign-off does. A testbench cannot be left out of the trace, because that
+# The bench stays unchanged, and a wrapper around it dumps the run, or the window
+# between two times. A testbench cannot be left out of the trace, because that
 # would leave out the design under it too, so only the memory arrays are. Names
 # that begin with an underscore, as most cells of the netlist do, are traced only
 # on request.
@@ -54,10 +56,20 @@ write_wrapper() {
 module activity_top;
   lemnos_tf_tb bench ();
   string saif_file = "activity.saif";
+  real   from_ns = 0.0;
+  real   to_ns = 0.0;
   initial begin
     void'($value$plusargs("saif=%s", saif_file));
+    void'($value$plusargs("window_from_ns=%f", from_ns));
+    void'($value$plusargs("window_to_ns=%f", to_ns));
     $dumpfile(saif_file);
+    #(from_ns);
     $dumpvars(0, bench.dut);
+    if (to_ns > from_ns) begin
+      #(to_ns - from_ns);
+      $display("WINDOW END at %0.3f ns", $realtime);
+      $finish;
+    end
   end
 endmodule
 EOF
@@ -124,13 +136,60 @@ simulate() {
   echo "Run $run: simulated in $(( $(date +%s) - begin )) s, $(grep -m1 DURATION "$saif")"
 }
 
+# POWER VIRUS
+# The power virus is the workload's saturated events alone: the window from the first
+# to the last track beat of its saturated events, as the workload run prints them.
+# Verilator's SAIF has no $dumpoff and counts the time before $dumpvars as T0, so a
+# second run of the same simulator traces from the window's start and ends at its
+# end, and that time is taken out of DURATION and every T0. Up to the window's end it
+# is the same simulation as the workload run, which must have passed.
+window_figure() {
+  awk -v name="$1" '$1 == "FIGURE" && $2 == name {print $3}' "$ACTIVITY_DIR/workload.log"
+}
+
+simulate_virus() {
+  local saif=$ACTIVITY_DIR/virus.saif log=$ACTIVITY_DIR/virus.log run_key from_ns to_ns begin
+  run_key=$key$bench_key
+  if [ -f "$saif" ] && [ "$(cat "$ACTIVITY_DIR/virus.key" 2>/dev/null)" = "$run_key" ]; then
+    echo "Run virus: activity of key $run_key reused"
+    return 0
+  fi
+  rm -f "$saif" "$ACTIVITY_DIR/virus.key"
+  from_ns=$(window_figure virus_from_ns)
+  to_ns=$(window_figure virus_to_ns)
+  if [ -z "$from_ns" ] || [ -z "$to_ns" ]; then
+    echo "Run virus: no FIGURE virus_from_ns and virus_to_ns in $ACTIVITY_DIR/workload.log"
+    return 1
+  fi
+  begin=$(date +%s)
+  "$ACTIVITY_DIR/bench_$run_key/obj/sim" +test=workload +period_ns=8.695 +saif="$saif.tmp" \
+    +window_from_ns="$from_ns" +window_to_ns="$to_ns" > "$log" 2>&1
+  if ! grep -q "^WINDOW END" "$log" || grep -qE "ERROR|BENCH FAIL" "$log"; then
+    echo "Run virus did not reach the end of its window cleanly, log in $log"
+    return 1
+  fi
+  python3 checks/saif_window.py "$saif.tmp" "$saif.window" "$from_ns" "$to_ns" || return 1
+  mv "$saif.window" "$saif"
+  rm -f "$saif.tmp"
+  echo "$run_key" > "$ACTIVITY_DIR/virus.key"
+  echo "Run virus: simulated in $(( $(date +%s) - begin )) s, $(grep -m1 DURATION "$saif")"
+}
+
 pids=()
 for run in "$@"; do
+  [ "$run" = virus ] && continue
   simulate "$run" &
   pids+=($!)
 done
+if [ $needs_virus = 1 ] && [[ " $* " != *" workload "* ]]; then
+  simulate workload &
+  pids+=($!)
+fi
 for pid in "${pids[@]}"; do
   wait "$pid" || run_failed=1
 done
 [ -z "${run_failed:-}" ] || fail "a run failed"
+if [ $needs_virus = 1 ]; then
+  simulate_virus || fail "no power virus activity"
+fi
 exit 0

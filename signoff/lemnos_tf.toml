@@ -90,8 +90,13 @@ reason = "bits that the interface specification marks as ignored in cluster and 
 extra_rules = false
 
 # POWER
+# The power virus is the workload's saturated events, from the first to the last track
+# beat of those events, which the run prints. The memory loads over the ring ahead of
+# them are left out.
 [power]
 workload = "test=workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 # COVERAGE
 [[coverage.exclude]]

@@ -620,13 +620,16 @@ module lemnos_tf_tb;
 
   // WORKLOAD
   // With the cut passing everything and track_ready high, first beats of
-  // the tracks of a saturated event leave at the fit's issue rate.
+  // the tracks of a saturated event leave at the fit's issue rate. The power
+  // virus is the span from the first to the last track beat of those events.
   task automatic measure_fit_rate();
-    int  first_beat;
-    int  last_beat;
-    int  tracks;
-    int  saturated;
-    real worst;
+    int      first_beat;
+    int      last_beat;
+    int      tracks;
+    int      saturated;
+    real     worst;
+    realtime virus_from;
+    realtime virus_to;
     first_beat = -1;
     last_beat  = -1;
     tracks     = 0;
@@ -653,6 +656,9 @@ module lemnos_tf_tb;
                    head[55:48], roads, tracks, rate);
           if (rate > worst)
             worst = rate;
+          if (saturated == 0)
+            virus_from = track_sink.accept_time[first_beat];
+          virus_to = track_sink.accept_time[last_beat + 1];
           saturated++;
         end
         first_beat = -1;
@@ -663,6 +669,8 @@ module lemnos_tf_tb;
       fail($sformatf("the workload holds %0d saturated events, at least two are needed", saturated));
     end else begin
       $display("FIGURE fit_cycles_per_combination %0.3f", worst);
+      $display("FIGURE virus_from_ns %0.3f", virus_from);
+      $display("FIGURE virus_to_ns %0.3f", virus_to);
       named_check("R2_fit_rate", worst <= fit_limit,
                   $sformatf("%0.3f cycles per combination, limit %0.3f", worst, fit_limit));
     end

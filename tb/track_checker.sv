@@ -17,6 +17,7 @@ module track_checker #(
 
   logic [63:0] expected [0:2*DEPTH-1];   // pairs of last and data
   longint      accept_cycle [0:DEPTH-1];
+  realtime     accept_time [0:DEPTH-1];
   int          expected_beats = 0;
   int          received = 0;
   int          errors = 0;
@@ -90,8 +91,10 @@ module track_checker #(
                      $time, received, label, track_last, track_data,
                      expected[2*received][0], expected[2*received+1]);
         end
-        if (received < DEPTH)
+        if (received < DEPTH) begin
           accept_cycle[received] = cycle;
+          accept_time[received]  = $realtime;
+        end
         received          = received + 1;
         last_accept_cycle = cycle;
       end
