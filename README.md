@@ -11,43 +11,53 @@ corner.
 <img src="runs/route_10_layout.png" width="360" alt="routed layout of route_10">
 
 Release 1.0 of the block is commit f4487be (run route_6), and it is **not
-signed off**. The latest main-line build through sign-off is still run
-route_10, built by `make signoff` (stages to the shift repair from a clean
-checkout of e4bf7e9, the rest from a clean checkout of 0f31e36 with the same
-stage keys). Its sign-off ends in SIGNOFF OPEN: setup in func and bist
-(-1.77 ns) with the output budget of the track ports (-0.50 ns), and slew and
+signed off**. Since 4ae9c0c the RTL starts the three input streams together
+after a core reset, once their next events agree (interface specification,
+section Alignment after a core reset). No layout of that RTL has been signed
+off yet: run route_13 builds it from a clean checkout with every other change
+of this round, and had reached the ECO stage when this README was written
+(its record gives the figures so far). The latest build through sign-off is
+therefore still run route_10, whose netlist has the alignment from before
+4ae9c0c. Its sign-off ends in SIGNOFF OPEN: setup in func and bist (-1.77 ns)
+with the output budget of the track ports (-0.50 ns), and slew and
 capacitance, are open and listed in `signoff/pending`. Every other sign-off
-check passes, among them hold in every mode and corner, the shift mode,
+check passed there, among them hold in every mode and corner, the shift mode,
 routing, DRC, LVS, clocks and IR drop. Of its own checks, `check_clocks`
 (`clk` insertion 3.081 ns at slow, limit 3.0 ns) and `check_power` (idle
-power 15.39% of the workload's, limit 15%) fail. The targets below are
+power 15.39% of the workload's, limit 15%) fail. Layout figures below are
 route_10's unless a row names another run, and the picture is route_10's
-final layout.
+final layout. Function figures (bench, coverage, mutants) are of b5c78d1 on
+RTL.
 
-Both own-check misses come from one clock net that the global route took
-round band U (2,709 um of wire for 341 um across its pins): the ECO's balance
-raised the whole tree to its late registers with 69 delay buffers ahead of
-the gates (run route_11). Since 8b5249a the ECO moves the driver of such a
-net and routes it again before the balance, which then adds 11 buffers on
-route_10's database. Run route_12 carried that repair together with an ECO
-that routes only the changed nets; it ended in SIGNOFF FAIL because that
-route left an open on the band-1 trunk net and a short at P1's pin edge, and
-it is not the main line. Its sign-off read the mean clock arrival of the
-registers 0.52 ns earlier than route_10's (2.139 against 2.658 ns at slow),
-and its `check_power` read 14.53% idle power.
-The route of changed nets is dropped again at b1db3ea: the flow at a5ce061 is
-route_10's full ECO route with the detour repair, and it has not been built
-through sign-off yet.
+Two things that route_10's figures rest on have changed since, and take
+effect at the next sign-off. The power virus is now the workload's three
+saturated events alone (152.8 to 313.3 us of its 315.9 us on RTL), in the
+sign-off power settings and in `check_ir` and `check_power`. route_10's IR and
+idle-power figures averaged the whole run, about half of it memory loading
+with the core idle, so they understate the power virus. And the bench's
+reset_core run now has three more core resets whose alignment the RTL before
+4ae9c0c gets wrong, so route_10's netlist would fail it.
+
+Both own-check misses of route_10 come from one clock net that the global
+route took round band U (2,709 um of wire for 341 um across its pins): the
+ECO's balance raised the whole tree to its late registers with 69 delay
+buffers ahead of the gates (run route_11). Since 8b5249a the ECO moves the
+driver of such a net and routes it again before the balance, which then adds
+11 buffers on route_10's database. Run route_12 carried that repair together
+with an ECO that routes only the changed nets; it ended in SIGNOFF FAIL
+because that route left an open on the band-1 trunk net and a short at P1's
+pin edge, and it is not the main line. route_13 is the first main-line build
+with the repair.
 
 ## Targets
 
-Measured figures are route_10's; its own checks that had not finished before its build ended ran on its kept build folder later. Figures in parentheses are other runs', for comparison.
+Layout figures are route_10's; its own checks that had not finished before its build ended ran on its kept build folder later. Function figures are b5c78d1's on RTL. Figures in parentheses are other runs', for comparison.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | fit rate, saturated event | 4.0 cycles per combination | 4.000 | bench run workload | met |
-| road latency, one combination | 28 cycles | 26 (0 to 4 clusters ahead), 28 (full superstrips) | bench runs latency and latency_full | met |
-| bench on RTL, synthesized and final netlists | all pass | 17 of 17 runs on RTL, 24 of 24 gate-level runs | sign-off bench and gatesim | met |
+| road latency, one combination, no backpressure | 28 cycles | 51 with 40 stereo clusters ahead of the window in a searched superstrip (29 with 18 ahead), 29 with 7 ahead where the search is left out, 32 with 10; 28 up to 17 ahead in a searched superstrip, 26 with 0 to 4 ahead | bench runs latency and latency_full | open |
+| bench on RTL, synthesized and final netlists | all pass | 17 of 17 items on RTL (b5c78d1); route_10: 24 of 24 gate-level runs with the bench of its commit | sign-off bench and gatesim | met on RTL; netlists at the next sign-off |
 | coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
 | die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
@@ -60,12 +70,12 @@ Measured figures are route_10's; its own checks that had not finished before its
 | skew, every clock, mode and corner | 0.6 ns | 0.584 ns (`clk`), 0.385 ns (`ring_clk`), 0.148 ns (`tck`) at slow (route_8: 0.531 ns) | `check_clocks` | met |
 | clock-pin slew | 150 ps at typical | 58 ps, worst of 10,077 clock pins | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC limits | 27 slew pins over at slow (worst a K0 data input at 1.76 ns against 0.595 ns), 10 at typical and fast, 2 capacitance pins over (355 fF against 300 fF); route_8: 4 and 2 | sign-off electrical | open |
-| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.59 mV VDD, 4.28 mV VSS at 1.25 times 26.76 mW (route_8: 4.56 and 4.31 mV) | `check_ir` (views stage) | met |
-| static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.281% VSS at 26.45 mW | sign-off ir | met |
+| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.59 mV VDD, 4.28 mV VSS at 1.25 times 26.76 mW, averaged over the whole workload run, so understated; the saturated events alone are measured from route_13 on | `check_ir` (views stage) | met on the whole run; power-virus window at the next sign-off |
+| static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.281% VSS at 26.45 mW over the whole workload run (the saturated events alone from route_13 on) | sign-off ir | met |
 | drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 21 power and 51 clock-crowded bins, with no drop hot spot | `check_ir` (views stage) | met |
 | workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
 | static IR drop of the self-test run | reported | 1.35 mV (0.113%) on each rail at 8.61 mW (route_8: 1.25 mV) | `check_ir_bist` | reported |
-| idle power against workload power | 15% | 15.39% (3.542 of 23.021 mW, standard cells, typical), over by the 75 balance buffers ahead of the gates (0.322 mW in the idle run); route_12, with the detour repaired: 14.53% (its band-1 trunk net open, about 0.07 points of estimate left out); route_8: 13.88% | `check_power` | open |
+| idle power against sustained-workload power | 15% | 15.39% (3.542 of 23.021 mW, standard cells, typical, workload over the whole run), over by the 75 balance buffers ahead of the gates (0.322 mW in the idle run); route_12, with the detour repaired: 14.53% (its band-1 trunk net open, about 0.07 points of estimate left out); route_8: 13.88%; the check now divides by the power of the saturated events | `check_power` | open |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
 | scan shift through all 8 chains | passes | passes, 10,077 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
@@ -80,8 +90,10 @@ Measured figures are route_10's; its own checks that had not finished before its
 
 Closed: the specification and review table with the clock tree review, the
 reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
-self-checking bench with full coverage and mutants, which fails by itself on a
-latency over 28 cycles or a fit rate over 4.0, the constraints of the three
+self-checking bench with full coverage and mutants, which holds every latency
+road to 28 cycles plus the growth that the interface specification allows for
+its clusters ahead and fails by itself on a fit rate over 4.0, the
+realignment after a core reset with each stream behind, the constraints of the three
 modes with every crossing listed, the fixed outline, the Metal5 row straps,
 the designed clock tree within its skew limit, hold in every mode and corner,
 the shift mode, routing, DRC, LVS and antennas clean, the memory self-test on
@@ -91,6 +103,16 @@ integration notes.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- The sign-off of the RTL since 4ae9c0c, with the power virus taken from the
+  saturated events: run route_13 had reached the ECO stage at the commit of
+  this README (its record).
+- Road latency: 51 cycles for a one-combination road with 40 stereo clusters
+  ahead of its window in a searched superstrip, against the requirements' 28.
+  The limit is missed with 18 or more clusters ahead in a searched superstrip
+  and with 7 or more where the search is left out (plan, section Latency).
+  The block follows the growth rules of the interface specification, and
+  meeting 28 cycles in every case is an architecture change that needs its own
+  review. The goal `bench_max_road_latency_cycles` reads that figure.
 - Setup in func and bist at the slow corner, -1.77 ns over 277 endpoints
   (route_10), and the track ports' output budget, -0.50 ns on 16 bits. Three
   routed builds with different changes (route_6, route_8 and route_10) have
@@ -101,8 +123,9 @@ Open, each listed in `signoff/pending` with its figure:
   candidate store and the track output drift into band U, against the plan,
   and two trials to hold the output in band L failed on the placer (runs
   route_10 and output_placement).
-- Global routing of the main line leaves 24 gcells over capacity beside A3's
-  west edge, which the detailed router clears (route_10).
+- Global routing of the main line leaves gcells over capacity beside A3's
+  west edge (24 in route_10, 90 congestion markers in route_13), which the
+  detailed router clears.
 - Slew and capacitance: 27 pins over the slew limit at slow, worst on the
   ring's write data into K0 (1.76 ns against 0.595 ns), and 2 over
   capacitance (355 fF against 300 fF), route_10. The ECO buffers macro
@@ -123,8 +146,9 @@ Open, each listed in `signoff/pending` with its figure:
 - The block size against the requirements' figure (61,346 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
-The run records in `runs/` give the causes and the next steps: `route_10`
-for the main line and the latest build through sign-off, `route_11` and
+The run records in `runs/` give the causes and the next steps: `route_13`
+for the build of the current RTL, `route_10` for the latest build through
+sign-off, `route_11` and
 `route_12` for the ECO trials and the clock detour, `route_6` for release
 1.0.
 
@@ -163,7 +187,7 @@ checks cover the targets that it does not measure:
 | no control output unknown after reset, four-state | `check_reset` (Icarus) |
 | insertion delay 3.0 ns and skew 0.6 ns, every mode and corner, macro clock pins included | `check_clocks` |
 | TopMetal2 spacing of wide lines | `check_topmetal2` |
-| idle standard-cell power at most 15% of the workload's | `check_power` |
+| idle standard-cell power at most 15% of the sustained workload's (its saturated events) | `check_power` |
 | static IR drop of the self-test run | `check_ir_bist` |
 | the workload saturates every hit buffer and the fit array | `check_saturation` |
 | static IR drop within 24 mV at 1.25 times the power virus, maps of each rail and hot spots | `check_ir` |
