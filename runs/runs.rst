@@ -300,3 +300,12 @@ extracted parasitics, are in the record of each run that reached them.
      - as route_10
      - SIGNOFF FAIL: an open on the band-1 trunk net and one short at P1's pin edge (routing, LVS, parasitics); DRC passes
      - 1.344 standard cells by sign-off (route_10: 1.346)
+   * - `route_13 <route_13.rst>`_
+     - 4ae9c0c (clean checkout; flow of a5ce061), then `make signoff` with the sign-off settings and own checks of 3828b0f
+     - sign-off
+     - -2.22 / -2.22 / +1.50 sign-off, extracted; output budget -0.08
+     - -202.7 sign-off
+     - passes in every mode at slow and fast (sign-off, +0.066 ns at fast)
+     - 90 congestion markers after the last global route, cleared by the detailed router
+     - SIGNOFF FAIL: 6 shorts against macro supply pins at A3 and P1 (routing, LVS), 18 ports without a buffer; DRC passes
+     - 1.343 standard cells by sign-off
