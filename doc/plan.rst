@@ -804,8 +804,10 @@ them. Each rail enters at five taps on TopMetal2, split between the
 north and south edges. Each tap is centred on the TopMetal1 strap of its rail
 nearest to its place along the edge, which keeps its edges on the 5 nm drawing
 grid. The static drop on each rail must stay within 2% (24 mV) at 1.25 times
-the power-virus power, so the sign-off limit is 1.6% at the workload's own
-power. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
+the power-virus power, so the sign-off limit is 1.6% at the power virus's own
+power. The power virus is the workload run's saturated events alone, from the
+first to the last track beat of those events, without the memory loading
+ahead of them. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um.
 
 Drop hot spots

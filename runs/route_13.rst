@@ -194,3 +194,13 @@ The other checks of the list passed as well::
 ``check_topmetal2``, ``check_saturation`` and ``check_ir`` passed too; the
 views stage had passed ``check_lef`` and ``check_timing_model`` (442 arcs
 within 0.4 ps at each corner).
+
+Pending rows
+------------
+
+After the sign-off, ``signoff/pending`` got rows for the items that the run
+had failed outside it: the routing and LVS shorts, the port buffers and
+capacitance at every corner. ``signoff run --only
+routing,electrical,slack,lvs,goals`` on the same database with those rows
+read OPEN on routing, electrical, slack and LVS; goals could not be judged in
+that run, since it left out the bench that measures their figures.

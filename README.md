@@ -8,104 +8,123 @@ linearized fit, and sends the tracks that pass a chi-square cut. It is one flat
 block in IHP SG13G2 with 13 SRAM macros and a 115 MHz core clock at the slow
 corner.
 
-<img src="runs/route_10_layout.png" width="360" alt="routed layout of route_10">
+<img src="runs/route_13_layout.png" width="360" alt="routed layout of route_13">
 
 Release 1.0 of the block is commit f4487be (run route_6), and it is **not
 signed off**. Since 4ae9c0c the RTL starts the three input streams together
 after a core reset, once their next events agree (interface specification,
-section Alignment after a core reset). No layout of that RTL has been signed
-off yet: run route_13 builds it from a clean checkout with every other change
-of this round, and had reached the ECO stage when this README was written
-(its record gives the figures so far). The latest build through sign-off is
-therefore still run route_10, whose netlist has the alignment from before
-4ae9c0c. Its sign-off ends in SIGNOFF OPEN: setup in func and bist (-1.77 ns)
-with the output budget of the track ports (-0.50 ns), and slew and
-capacitance, are open and listed in `signoff/pending`. Every other sign-off
-check passed there, among them hold in every mode and corner, the shift mode,
-routing, DRC, LVS, clocks and IR drop. Of its own checks, `check_clocks`
-(`clk` insertion 3.081 ns at slow, limit 3.0 ns) and `check_power` (idle
-power 15.39% of the workload's, limit 15%) fail. Layout figures below are
-route_10's unless a row names another run, and the picture is route_10's
-final layout. Function figures (bench, coverage, mutants) are of b5c78d1 on
-RTL.
+section Alignment after a core reset). Run route_13 laid that RTL out from a
+clean checkout and ran `make signoff` with the sign-off settings of 3828b0f.
+It ends in **SIGNOFF FAIL**: six shorts between signal wires and the macros'
+Metal4 supply pins at A3 and at P1's south edge (routing, and one in LVS),
+18 ports without a port buffer, and capacitance pins at typical and fast,
+which the pending list did not name. Setup in func and bist (-2.22 ns), the
+track ports' output budget (-0.08 ns), slew, capacitance at slow and the road
+latency goal are open and listed in `signoff/pending`. Hold passes in every
+mode and corner, as do DRC, the gate-level runs with the new reset_core
+sequences, equivalence, clocks, crossings and IR drop, and all nine own checks
+of `make signoff` pass, among them the clock insertion delay (2.527 ns) and
+the idle power (8.44%) that route_10 had missed. The figures below are
+route_13's unless a row names another run, and the picture is route_13's
+final layout.
 
-Two things that route_10's figures rest on have changed since, and take
-effect at the next sign-off. The power virus is now the workload's three
-saturated events alone (152.8 to 313.3 us of its 315.9 us on RTL), in the
-sign-off power settings and in `check_ir` and `check_power`. route_10's IR and
-idle-power figures averaged the whole run, about half of it memory loading
-with the core idle, so they understate the power virus. And the bench's
-reset_core run now has three more core resets whose alignment the RTL before
-4ae9c0c gets wrong, so route_10's netlist would fail it.
+The rows added to `signoff/pending` after that run name each failing item
+with its figure; `signoff run --only routing,electrical,slack,lvs` on
+route_13's database with them reads OPEN on all four checks.
 
-Both own-check misses of route_10 come from one clock net that the global
-route took round band U (2,709 um of wire for 341 um across its pins): the
-ECO's balance raised the whole tree to its late registers with 69 delay
-buffers ahead of the gates (run route_11). Since 8b5249a the ECO moves the
-driver of such a net and routes it again before the balance, which then adds
-11 buffers on route_10's database. Run route_12 carried that repair together
-with an ECO that routes only the changed nets; it ended in SIGNOFF FAIL
-because that route left an open on the band-1 trunk net and a short at P1's
-pin edge, and it is not the main line. route_13 is the first main-line build
-with the repair.
+Run route_10 (the alignment from before 4ae9c0c) is still the latest build
+whose routing and LVS are clean; its sign-off ended in SIGNOFF OPEN under
+pending rows that covered whole checks. Those rows are now keyed to the
+failing items, which is how the missing port buffers came to light.
+
+The power virus is the workload's three saturated events alone (152.8 to
+313.3 us of the run's 315.9 us), in the sign-off power settings and in
+`check_ir` and `check_power`. It draws 54.2 mW at typical (`check_ir`; 53.68 mW by sign-off), about twice the
+mean of the whole run that earlier builds averaged (route_10: 26.45 mW, with
+half the run spent loading the memories).
 
 ## Targets
 
-Layout figures are route_10's; its own checks that had not finished before its build ended ran on its kept build folder later. Function figures are b5c78d1's on RTL. Figures in parentheses are other runs', for comparison.
+Layout figures are route_13's. Function figures are b5c78d1's on RTL, which route_13's sign-off repeated. Figures in parentheses are other runs', for comparison.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | fit rate, saturated event | 4.0 cycles per combination | 4.000 | bench run workload | met |
 | road latency, one combination, no backpressure | 28 cycles | 51 with 40 stereo clusters ahead of the window in a searched superstrip (29 with 18 ahead), 29 with 7 ahead where the search is left out, 32 with 10; 28 up to 17 ahead in a searched superstrip, 26 with 0 to 4 ahead | bench runs latency and latency_full | open |
-| bench on RTL, synthesized and final netlists | all pass | 17 of 17 items on RTL (b5c78d1); route_10: 24 of 24 gate-level runs with the bench of its commit | sign-off bench and gatesim | met on RTL; netlists at the next sign-off |
+| bench on RTL, synthesized and final netlists | all pass | 17 of 17 items on RTL, 24 of 24 gate-level runs (12 runs on each netlist, four starts each) | sign-off bench and gatesim | met |
 | coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
 | die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
-| placed setup slack, func and bist | -0.43 ns | -0.07 ns (route_8: -0.13 ns) | detailed placement | met |
-| setup, func and bist, slow corner | 0 ns | -1.77 ns, 277 endpoints, TNS -119.9 ns, worst on the self-test compare, then the stereo scans and gating checks (route_8: -1.88 ns, 79 endpoints; route_6: -1.49 ns, 196 endpoints) | sign-off slack | open |
-| hold, every mode, slow and fast | 0 ns | passes, +0.023 ns at fast | sign-off slack | met |
-| output budget, func and bist | 3.9 ns | -0.50 ns on 16 `track_data` bits from the output's read pointer (route_8: passes) | sign-off slack | open |
-| shift setup and recovery | 0 ns | setup +0.85 ns on `scan_en` to the `tdo` register (route_8: -1.12 ns); hold and recovery pass | sign-off slack | met |
-| insertion delay, every clock, mode and corner | 3.0 ns | 3.081 ns (`clk`, slow, every mode; the ECO balanced it to 2.301 to 2.706 ns on its own extraction, raised by one detoured net), 1.472 ns (`ring_clk`); route_8: 2.52 ns; route_12, with the detour repaired, could not be measured (its band-1 trunk net open) | `check_clocks` | open |
-| skew, every clock, mode and corner | 0.6 ns | 0.584 ns (`clk`), 0.385 ns (`ring_clk`), 0.148 ns (`tck`) at slow (route_8: 0.531 ns) | `check_clocks` | met |
-| clock-pin slew | 150 ps at typical | 58 ps, worst of 10,077 clock pins | sign-off clocks | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 27 slew pins over at slow (worst a K0 data input at 1.76 ns against 0.595 ns), 10 at typical and fast, 2 capacitance pins over (355 fF against 300 fF); route_8: 4 and 2 | sign-off electrical | open |
-| static IR drop per rail at 1.25 times the power virus | 24 mV | 4.59 mV VDD, 4.28 mV VSS at 1.25 times 26.76 mW, averaged over the whole workload run, so understated; the saturated events alone are measured from route_13 on | `check_ir` (views stage) | met on the whole run; power-virus window at the next sign-off |
-| static IR drop at workload power, sign-off | 1.6% | 0.301% (3.61 mV) VDD, 0.281% VSS at 26.45 mW over the whole workload run (the saturated events alone from route_13 on) | sign-off ir | met |
-| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins (route_2: 19); 21 power and 51 clock-crowded bins, with no drop hot spot | `check_ir` (views stage) | met |
+| placed setup slack, func and bist | -0.43 ns | -0.10 ns (flow report at the end of detailed placement; route_10: -0.07 ns) | detailed placement | met |
+| setup, func and bist, slow corner | 0 ns | -2.22 ns, 253 endpoints, TNS -202.7 ns, worst on clock gate enables from the self-test, then the track outputs, stereo scans and the axial gather count (route_10: -1.77 ns, 277 endpoints; route_6: -1.49 ns, 196 endpoints) | sign-off slack | open |
+| hold, every mode, slow and fast | 0 ns | passes, +0.066 ns at fast | sign-off slack | met |
+| output budget, func and bist | 3.9 ns | -0.08 ns on `track_data[39]` from the output's read pointer (route_10: -0.50 ns on 16 bits) | sign-off slack | open |
+| shift setup and recovery | 0 ns | setup +1.50 ns on `scan_en` to the `tdo` register, recovery +0.50 ns; hold passes | sign-off slack | met |
+| insertion delay, every clock, mode and corner | 3.0 ns | 2.527 ns (`clk`, slow, every mode; the ECO planned 1.858 to 2.305 ns with 13 balance buffers), 1.771 ns (`ring_clk`), 0.981 ns (`tck`); route_10: 3.081 ns, raised by one detoured clock net | `check_clocks` | met |
+| skew, every clock, mode and corner | 0.6 ns | 0.545 ns (`clk`), 0.475 ns (`ring_clk`), 0.142 ns (`tck`) at slow (route_10: 0.584 ns) | `check_clocks` | met |
+| clock-pin slew | 150 ps at typical | 50 ps, worst of 10,069 clock pins | sign-off clocks | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | 26 slew pins over at slow (worst `wire29658/A` 5.52 ns against 2.507 ns), 6 at typical, 3 at fast (K0 data inputs); capacitance 2 pins at slow (392.6 fF on `_062171_/Y` against 300 fF), 1 at typical and fast; fanout within 8; 18 ports without a port buffer | sign-off electrical | open |
+| static IR drop per rail at 1.25 times the power virus | 24 mV | 9.39 mV VDD, 8.31 mV VSS at 1.25 times 54.21 mW, the saturated events alone (route_10: 4.59 and 4.28 mV at 1.25 times the whole run's 26.76 mW) | `check_ir` (views stage) | met |
+| static IR drop at workload power, sign-off | 1.6% | 0.618% (7.42 mV) VDD, 0.547% VSS at 53.68 mW over the saturated events | sign-off ir | met |
+| drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins; 20 power and 54 clock-crowded bins, with no drop hot spot | `check_ir` (views stage) | met |
 | workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
-| static IR drop of the self-test run | reported | 1.35 mV (0.113%) on each rail at 8.61 mW (route_8: 1.25 mV) | `check_ir_bist` | reported |
-| idle power against sustained-workload power | 15% | 15.39% (3.542 of 23.021 mW, standard cells, typical, workload over the whole run), over by the 75 balance buffers ahead of the gates (0.322 mW in the idle run); route_12, with the detour repaired: 14.53% (its band-1 trunk net open, about 0.07 points of estimate left out); route_8: 13.88%; the check now divides by the power of the saturated events | `check_power` | open |
+| static IR drop of the self-test run | reported | 1.50 mV (0.125%) VDD, 1.31 mV VSS at 8.475 mW (route_10: 1.35 mV) | `check_ir_bist` | reported |
+| idle power against sustained-workload power | 15% | 8.44% (3.402 mW idle against 40.290 mW of the power virus, standard cells, typical); route_10: 15.39% against the whole run's mean, with 75 balance buffers ahead of the gates | `check_power` | met |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
-| scan shift through all 8 chains | passes | passes, 10,077 flops | `check_scan` | met |
+| scan shift through all 8 chains | passes | passes, 10,069 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
 | TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
 | clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
-| routing, antennas | clean | sign-off routing and antenna pass (0 opens, 0 shorts, 0 router violations) | sign-off routing, antenna | met |
-| DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes), LVS clean | sign-off drc, lvs | met |
-| hand-off views | built and checked | LEF checked, timing models within 0.2 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
-| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 61,346 (61,355 with buffers; route_8: 58,016) | synthesis | over the requirements |
+| routing, antennas | clean | 6 shorts between signal nets and the macros' Metal4 supply pins at A3 and at P1's south edge, 17 router-rule markers there; antennas pass (route_10: clean) | sign-off routing, antenna | open |
+| DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes); LVS finds the same short once, otherwise clean (route_10: clean) | sign-off drc, lvs | open |
+| hand-off views | built and checked | LEF checked, timing models within 0.4 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
+| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 61,271 (61,280 with buffers; route_10: 61,346 and 61,355) | synthesis | over the requirements |
 
 ## Closed and open
 
 Closed: the specification and review table with the clock tree review, the
-reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2, the
-self-checking bench with full coverage and mutants, which holds every latency
-road to 28 cycles plus the growth that the interface specification allows for
-its clusters ahead and fails by itself on a fit rate over 4.0, the
-realignment after a core reset with each stream behind, the constraints of the three
-modes with every crossing listed, the fixed outline, the Metal5 row straps,
-the designed clock tree within its skew limit, hold in every mode and corner,
-the shift mode, routing, DRC, LVS and antennas clean, the memory self-test on
-the final netlist, the power-virus IR check per rail at 1.25 times with its
-maps and no drop hot spot left, the hand-off views with their checks, and the
-integration notes.
+reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2 with
+the realignment after a core reset, the self-checking bench with full
+coverage and mutants, which holds every latency road to 28 cycles plus the
+growth that the interface specification allows for its clusters ahead and
+fails by itself on a fit rate over 4.0, the constraints of the three modes
+with every crossing listed, the fixed outline, the Metal5 row straps, the
+designed clock tree within its insertion and skew limits, idle power, hold in every mode and corner, the
+shift mode, DRC, the memory self-test and every bench run on the final
+netlist, the power-virus IR check per rail at 1.25 times the saturated events
+with its maps and no drop hot spot, the hand-off views with their checks, and
+the integration notes.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure except where this list
+says otherwise:
 
-- The sign-off of the RTL since 4ae9c0c, with the power virus taken from the
-  saturated events: run route_13 had reached the ECO stage at the commit of
-  this README (its record).
+- Routing and LVS of route_13: six shorts between eight signal nets and the
+  macros' Metal4 supply pins inside the outlines of A3 and P1 (south edge),
+  where band U meets the macro rows. The ECO's full route ends at its 20th
+  iteration with 45 markers there, and its antenna round with 73. route_10's
+  ECO route had ended on two such markers after 60 iterations. These rows
+  were added to `signoff/pending` after route_13's sign-off, which they did
+  not cover.
+- Port buffers: 18 switching ports meet logic without a buffer, because the
+  flow inserts none. Earlier pending rows covered the whole electrical check,
+  so the sign-off of route_10 and before did not show it. Added to
+  `signoff/pending` after route_13's sign-off.
+- Setup in func and bist at the slow corner, -2.22 ns over 253 endpoints
+  (route_13), and the track ports' output budget, -0.08 ns on one bit. Four
+  routed builds with different changes (route_6, route_8, route_10 and
+  route_13) have not closed setup, and the best sign-off figure is still
+  route_6's -1.49 ns. It is limited by nets between band U and band L that
+  detour round the macro rows, and by an ECO whose estimate reads 1.3 to 1.9
+  ns better than the extraction after its full route. The cause lies in
+  placement: the candidate store and the track output drift into band U,
+  against the plan, and two trials to hold the output in band L failed on the
+  placer (runs route_10 and output_placement).
+- Slew and capacitance: 26 pins over the slew limit at slow, worst 5.52 ns on
+  a buffer input against 2.507 ns, K0 data inputs at fast, and capacitance
+  pins at every corner (392.6 fF against 300 fF at slow), route_13. The ECO
+  buffers nets chosen on the extraction before its full route, which moves
+  them. The capacitance items at typical and fast were added to
+  `signoff/pending` after route_13's sign-off.
 - Road latency: 51 cycles for a one-combination road with 40 stereo clusters
   ahead of its window in a searched superstrip, against the requirements' 28.
   The limit is missed with 18 or more clusters ahead in a searched superstrip
@@ -113,44 +132,16 @@ Open, each listed in `signoff/pending` with its figure:
   The block follows the growth rules of the interface specification, and
   meeting 28 cycles in every case is an architecture change that needs its own
   review. The goal `bench_max_road_latency_cycles` reads that figure.
-- Setup in func and bist at the slow corner, -1.77 ns over 277 endpoints
-  (route_10), and the track ports' output budget, -0.50 ns on 16 bits. Three
-  routed builds with different changes (route_6, route_8 and route_10) have
-  not closed setup, and the best sign-off figure is still route_6's -1.49
-  ns. It is limited by nets between band U and band L that detour round the
-  macro rows, and by an ECO whose estimate reads 1.2 to 1.5 ns better than
-  the extraction after its full route. The cause lies in placement: the
-  candidate store and the track output drift into band U, against the plan,
-  and two trials to hold the output in band L failed on the placer (runs
-  route_10 and output_placement).
 - Global routing of the main line leaves gcells over capacity beside A3's
   west edge (24 in route_10, 90 congestion markers in route_13), which the
-  detailed router clears.
-- Slew and capacitance: 27 pins over the slew limit at slow, worst on the
-  ring's write data into K0 (1.76 ns against 0.595 ns), and 2 over
-  capacitance (355 fF against 300 fF), route_10. The ECO buffers macro
-  inputs chosen on the extraction before its full route.
-- Clock insertion delay and idle power: `check_clocks` reads 3.081 ns on
-  `clk` at the slow corner in every mode (limit 3.0 ns) and `check_power`
-  15.39% idle power (limit 15%), both route_10. Their cause is one detoured
-  clock net that the ECO's balance padded the tree up to (run route_11); the
-  repair (8b5249a) has been built only in route_12, whose band-1 trunk net
-  was open: there `check_power` read 14.53% and `check_clocks` could not
-  measure, so the main line has no passing figure for either yet.
-- The ECO: its estimate reads 1.2 to 1.5 ns better than the extraction after
-  its route, and each detailed route of it ends on a few shorts at P1's pin
-  edge where band U meets row N, on which it spends most of its time. Routing
-  only the changed nets (route_12) did not narrow the gap, left those shorts
-  real, broke a kept trunk net and crashed the router in its second round;
-  it is dropped again.
-- The block size against the requirements' figure (61,346 cells on the main
+  detailed router clears, and it took 110 minutes in route_13.
+- The block size against the requirements' figure (61,271 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
 The run records in `runs/` give the causes and the next steps: `route_13`
-for the build of the current RTL, `route_10` for the latest build through
-sign-off, `route_11` and
-`route_12` for the ECO trials and the clock detour, `route_6` for release
-1.0.
+for the build of the current RTL, `route_10` for the last build with clean
+routing, `route_11` and `route_12` for the ECO trials and the clock detour,
+`route_6` for release 1.0.
 
 ## Using it
 
