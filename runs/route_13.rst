@@ -204,3 +204,37 @@ capacitance at every corner. ``signoff run --only
 routing,electrical,slack,lvs,goals`` on the same database with those rows
 read OPEN on routing, electrical, slack and LVS; goals could not be judged in
 that run, since it left out the bench that measures their figures.
+
+Probe of the shorts
+-------------------
+
+On a copy of route_13's final database, the wires of the eight nets were
+removed, a Metal4 obstruction was laid over the outlines of A3 and P1, and
+the detailed router ran again with 4 threads and an end at its 10th
+iteration (19 minutes, 394 violations in its first iteration, 12 after the
+7th and at the end). A3's shorts were gone. Three nets were still shorted at
+P1's south edge, now against both the supply pins and the obstruction::
+
+   Short Metal4 1540.7000 1347.1200 net:VDD net:net24904
+   Short Metal4 1562.7800 1347.1200 net:VDD net:u_ring.frame_data\[57\]
+   Short Metal4 1567.1000 1347.1200 net:VSS net:net28305
+   Short Metal4 1567.1000 1347.1200 obstruction:  net:net28305
+
+Their global-route guides cross P1 on Metal4 between its supply pins, and the
+detailed router keeps to them even through the obstruction. The obstruction
+must therefore stand before the global route, so that the guides of nets
+between band U and row N avoid Metal4 over the macros. That is a flow change
+for the next layout run, and it will take Metal4 capacity from the crossing
+that already runs over capacity (90 congestion markers in this run). The
+probe script is not part of the flow.
+
+Next steps
+----------
+
+- Block Metal4 over the macros from the global route on, and judge the
+  congestion and the ECO route's shorts at global route and at the ECO.
+- Buffer the switching ports (``buffer_ports`` after the floorplan), with
+  the buffers kept out of the ECO's removals.
+- Setup: the worst classes are unchanged from route_10 (clock gate enables,
+  the track output, the stereo scans), and the gap between the ECO's
+  estimate and its extraction after the route widened to 1.9 ns.
