@@ -117,9 +117,13 @@ proc cut_rebuffer_chains {args} {
   puts "Buffer chains cut: $chains, cells removed: [llength $removed], kept cells resized: $resized"
 }
 
+# Port buffers sit on dont_touch port nets, which odb refuses to reconnect.
 proc chain_buffer {inst} {
   global balance_delay_names
   set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} { return 0 }
+  }
   return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
     && ![string match hold* $name] && ![string match clk* $name] && ![regexp $balance_delay_names $name]}]
 }
@@ -151,6 +155,25 @@ proc bypass_buffers {names} {
     if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
     odb::dbNet_destroy $output
   }
+}
+
+# Port nets are dont_touch to keep their buffers, and odb refuses to connect a diode
+# to a dont_touch net, so the flag is lifted while the diodes go in.
+proc repair_port_antennas {args} {
+  set released {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend released $net
+    }
+  }
+  set status [catch {repair_antennas {*}$args} result]
+  foreach net $released {
+    $net setDoNotTouch 1
+  }
+  if {$status} { error $result }
+  return $result
 }
 
 proc fail {message} {

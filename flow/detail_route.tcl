@@ -19,7 +19,7 @@ detailed_route {*}$route_args
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
   if {![check_antennas]} break
   remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
+  repair_port_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
   filler_placement $filler_cells
   global_connect
   detailed_route {*}$route_args

@@ -681,7 +681,7 @@ proc route_and_fill {} {
   detailed_route {*}$route_args
   for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {![check_antennas]} break
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
+    repair_port_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
     detailed_route {*}$route_args
   }
   check_antennas -report_file $report_dir/eco_antennas.rpt

@@ -11,6 +11,25 @@ read_constraints func
 set_propagated_clock [all_clocks]
 file mkdir $report_dir
 
+# MACRO OBSTRUCTIONS
+# The macros' own Metal4 holds their supply pins, with open tracks between them. In
+# route_13 the global router sent eight nets over A3 and P1 on those tracks, and the
+# ECO's full route left them shorted to the supply pins near the pin edges; a probe that
+# blocked Metal4 for the detailed router alone cleared A3 but not P1, whose guides
+# still crossed it. Metal4 over every macro is therefore obstructed from the global
+# route on. route_13's routed design had Metal4 inside a macro outline on five nets, so
+# the capacity given up is small. Metal5 over the macros stays free.
+set macro_obstruction_layer [[ord::get_db_tech] findLayer Metal4]
+set obstructed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $macro_obstruction_layer \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr obstructed
+}
+puts "Metal4 obstructions over $obstructed macros"
+
 # GLOBAL ROUTE
 # The north-east mouth of the crossing, beside A3's west edge, and P1's pin edge keep
 # a few cells one track over. route_6 cleared them within the stock 50 rip-up rounds,
@@ -63,7 +82,7 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
 # again incrementally, and without -allow_congestion that route rips up every net over
 # a gcell still over capacity, for up to 31 rounds: in route_9 it had not ended after
 # 58 minutes. The overflow left here is the detailed router's to clear, as above.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin \
+repair_port_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin \
   -allow_congestion
 check_placement -verbose
 

@@ -136,6 +136,8 @@ set place_density 0.60
 set crossing_max_density 20 ;# percent, partial blockage over the central crossing
 set setup_margin 0.0
 set repair_timing_after_place 1
+set port_input_buffer sg13g2_buf_2 ;# at each input port, driving the logic or its repair buffers
+set port_output_buffer sg13g2_buf_4 ;# at each output port, against the port load and budget
 
 # Wire parasitics per um (resistance in kohm, capacitance in pF), as correlated for
 # the kit's OpenROAD platform. Metal1 carries almost no capacitance there on purpose.

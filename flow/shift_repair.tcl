@@ -23,7 +23,8 @@ repair_design
 # The tdo register captures on the falling edge of tck, so scan_en has half a shift
 # period less to reach it than any other flop, about 2 ns after its 16 ns budget. The
 # tree that fans scan_en out to every chain took 3.2 ns there (route_8: -1.12 ns), so
-# once the tree is built this register's enable takes a buffer of its own from the port.
+# once the tree is built this register's enable takes a buffer of its own from the port,
+# beside the port buffer.
 set block [ord::get_db_block]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set tdo_register [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets [[[$block findBTerm tdo] getNet] getName]] -filter "direction == output"]]]
@@ -39,7 +40,9 @@ set tdo_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4
 $tdo_buffer setLocation {*}[[$block findInst $tdo_register] getLocation]
 $tdo_buffer setPlacementStatus PLACED
 set tdo_enable_net [odb::dbNet_create $block tdo_scan_enable]
+$scan_enable_net setDoNotTouch 0
 [$tdo_buffer findITerm A] connect $scan_enable_net
+$scan_enable_net setDoNotTouch 1
 [$tdo_buffer findITerm X] connect $tdo_enable_net
 $tdo_enable disconnect
 $tdo_enable connect $tdo_enable_net
