@@ -312,37 +312,65 @@ def workload():
 
 # LATENCY
 def stereo_scans(axial, stereo, superstrips, windows):
-    """Clusters ahead, superstrip size and whether the search is left out, for each paired layer."""
+    """Scan of each paired layer for a road.
+
+    Gives the clusters ahead, the superstrip size, whether the search is left
+    out, the axial candidates, and the further stereo clusters from the low end
+    of the first candidate's window to the top of the last one's. A further
+    cluster is any there but the first window's stereo partner.
+    """
     scans = []
     for s, layer in enumerate(m.PAIRED_AXIAL_LAYER):
         low, high = windows[s]
         bank = sorted(stereo[s])
-        first = min(a for a in axial[layer] if m.superstrip(a) == superstrips[layer])
-        edge = max(first + low, 0)
+        candidates = [a for a in axial[layer] if m.superstrip(a) == superstrips[layer]]
+        edge = max(min(candidates) + low, 0)
         strip = m.superstrip(edge)
         size = sum(1 for p in bank if m.superstrip(p) == strip)
         ahead = sum(1 for p in bank if m.superstrip(p) == strip and p < edge)
         starts = sum(1 for p in bank if m.superstrip(p) < strip)
         top = m.superstrip(min(strip_start(superstrips[layer]) + STRIP - 1 + high, TOP))
         left_out = starts < 5 and sum(1 for p in bank if m.superstrip(p) <= top) >= 252
-        scans.append((ahead, size, left_out))
+        spanned = sum(1 for p in bank if edge <= p <= max(candidates) + high)
+        partner = any(edge <= p <= min(candidates) + high for p in bank)
+        scans.append((ahead, size, left_out, len(candidates), spanned - partner))
     return scans
 
 
-def latency_allowance(scans):
-    """Cycles over the 28-cycle latency limit that the stereo scan growth rule allows a road.
+def require_clear(case, roads, scans):
+    """No further stereo cluster between the windows of any road."""
+    for road, scan in zip(roads, scans):
+        require(case, all(further == 0 for *_, further in scan),
+                f"road {road:03x}: clusters between the windows {scan}")
 
-    The limit holds while a scan grows by up to 6 cycles, the most that the rule
-    gives for 17 clusters ahead in a searched superstrip. Each further cluster
+
+def latency_allowance(scans):
+    """Cycles over the 28-cycle latency limit that the growth rules of the stereo scan allow a road.
+
+    The limit holds while a scan grows by up to 6 cycles, the most that the rules
+    give for 17 clusters ahead in a searched superstrip. Each further cluster
     there adds a cycle, as does each cluster past the sixth where the scan takes
-    one cluster a cycle (a small superstrip or a search left out).
+    one cluster a cycle (a small superstrip or a search left out). Each axial
+    candidate past the third adds a cycle to its own layer's growth, as does
+    each stereo cluster other than the first window's partner from the low end
+    of the first candidate's window to the top of the last one's. The road
+    takes the largest growth of its paired layers.
     """
-    growth = [ahead if left_out or size <= 6 else 6 + max(0, ahead - 17) for ahead, size, left_out in scans]
+    growth = []
+    for ahead, size, left_out, candidates, further in scans:
+        stereo = ahead if left_out or size <= 6 else 6 + max(0, ahead - 17)
+        growth.append(stereo + max(0, candidates - 3) + further)
     return max(0, max(growth) - 6)
 
 
-def place_road(rng, axial, stereo, superstrips, ahead, windows, after):
-    """One cluster on each axial layer, and on each paired layer a window with clusters ahead and after."""
+def place_road(rng, axial, stereo, superstrips, ahead, windows, after, candidates=(1, 1, 1), above_last=False):
+    """One cluster on each axial layer, and on each paired layer a window with clusters ahead and after.
+
+    Further axial candidates of a paired layer sit 700, 710 and so on into the
+    superstrip, and no stereo cluster is placed in their windows. The clusters
+    after lie above the first window outside the others, or with above_last
+    above the last window.
+    """
     for layer in range(5):
         start = strip_start(superstrips[layer])
         if layer % 2:
@@ -351,19 +379,62 @@ def place_road(rng, axial, stereo, superstrips, ahead, windows, after):
         s = layer // 2
         low, high = windows[s]
         a = start + 20 * ahead[s] + rng.randint(10, 30)
-        axial[layer].append(a)
+        extra = [start + 700 + 10 * i for i in range(candidates[s] - 1)]
+        axial[layer] += [a] + extra
         stereo[s] += rng.sample(range(start, a + low), ahead[s])
         stereo[s].append(rng.randint(a + low, a + high))
-        stereo[s] += rng.sample(range(a + high + 1, start + STRIP), after[s])
+        bottom = max([a] + extra) + high + 1 if above_last else a + high + 1
+        later = [p for p in range(bottom, start + STRIP) if not any(x + low <= p <= x + high for x in extra)]
+        stereo[s] += rng.sample(later, after[s])
+
+
+def crowded_event(case, number, roads, plan, strips, crowded, windows, sectors, above_last=False):
+    """An event of roads from a plan of clusters ahead and axial candidates per paired layer.
+
+    Returns the event and each road's scans.
+    """
+    rng = case.rng
+    axial = [[] for _ in range(5)]
+    stereo = [[] for _ in range(3)]
+    for slot, (road, (ahead, candidates)) in enumerate(zip(roads, plan)):
+        superstrips = [strips[layer][slot] for layer in range(5)]
+        case.load_pattern(road, superstrips, sectors[slot % 2])
+        after = [15 if crowded is None or slot == s else 0 for s in range(3)]
+        place_road(rng, axial, stereo, superstrips, ahead, windows, after, candidates, above_last)
+
+    for layer in range(5):
+        unused = [strip for strip in range(16) if strip not in strips[layer]]
+        while len(axial[layer]) < m.CLUSTERS_PER_LAYER:
+            axial[layer].append(strip_start(rng.choice(unused)) + rng.randrange(STRIP))
+        if layer % 2 == 0:
+            s = layer // 2
+            fill = [crowded] if crowded is not None else unused
+            for count in range(m.CLUSTERS_PER_LAYER - len(stereo[s])):
+                stereo[s].append(strip_start(fill[count % len(fill)]) + rng.randrange(STRIP))
+
+    scans = [stereo_scans(axial, stereo, case.patterns[road][0], windows) for road in roads]
+    for road, (ahead, candidates), scan in zip(roads, plan, scans):
+        require(case, [k for k, *_ in scan] == list(ahead), f"road {road:03x}: clusters ahead {scan}")
+        require(case, [left for _, _, left, *_ in scan] == [crowded is not None and k > 0 for k in ahead],
+                f"road {road:03x}: search left out {scan}")
+        require(case, [n for *_, n, _ in scan] == list(candidates), f"road {road:03x}: axial candidates {scan}")
+    return case.event(number, axial, stereo, roads), scans
 
 
 def crowded_events(case, first, windows, sectors):
-    """Roads with more stereo clusters ahead of a window than the 28-cycle limit covers.
+    """Roads whose latency the growth rules let run past the 28-cycle limit.
 
     In the first event the superstrips are large and searched, with 17, 18 and
     40 clusters ahead. In the second, superstrips 0 and 1 of each stereo layer
     hold 254 of its 256 clusters, so the search is left out for the road whose
-    window lies in superstrip 0, with 6, 7 and 10 clusters ahead.
+    window lies in superstrip 0, with 6, 7 and 10 clusters ahead. In the third
+    the superstrips are searched, and one paired layer of each road holds 6 or 8
+    axial candidates with none or 17 clusters ahead. Only the first candidate
+    there has a stereo cluster in its window, so the road keeps one combination.
+    The clusters after that window spread over the rest of the superstrip, so
+    some lie between the first candidate's window and the others'. The fourth
+    has the same plan with every cluster after the window above the last
+    candidate's window, so that only the candidates add to the growth.
     """
     rng = case.rng
     free = [number for number in range(m.PATTERNS) if number not in case.patterns]
@@ -380,33 +451,39 @@ def crowded_events(case, first, windows, sectors):
 
     for index, (aheads, strips, crowded) in enumerate(plans):
         roads = [numbers.pop() for _ in aheads]
-        axial = [[] for _ in range(5)]
-        stereo = [[] for _ in range(3)]
-        for slot, (number, ahead) in enumerate(zip(roads, aheads)):
-            superstrips = [strips[layer][slot] for layer in range(5)]
-            case.load_pattern(number, superstrips, sectors[slot % 2])
-            after = [15 if crowded is None or slot == s else 0 for s in range(3)]
-            place_road(rng, axial, stereo, superstrips, ahead, windows, after)
-
-        for layer in range(5):
-            unused = [strip for strip in range(16) if strip not in strips[layer]]
-            while len(axial[layer]) < m.CLUSTERS_PER_LAYER:
-                axial[layer].append(strip_start(rng.choice(unused)) + rng.randrange(STRIP))
-            if layer % 2 == 0:
-                s = layer // 2
-                fill = [crowded] if crowded is not None else unused
-                for count in range(m.CLUSTERS_PER_LAYER - len(stereo[s])):
-                    stereo[s].append(strip_start(fill[count % len(fill)]) + rng.randrange(STRIP))
-
-        scans = [stereo_scans(axial, stereo, case.patterns[number][0], windows) for number in roads]
-        for number, ahead, scan in zip(roads, aheads, scans):
-            require(case, [k for k, _, _ in scan] == list(ahead), f"road {number:03x}: clusters ahead {scan}")
-            require(case, [left for _, _, left in scan] == [crowded is not None and k > 0 for k in ahead],
-                    f"road {number:03x}: search left out {scan}")
+        plan = [(ahead, (1, 1, 1)) for ahead in aheads]
+        event, scans = crowded_event(case, first + index, roads, plan, strips, crowded, windows, sectors)
+        require_clear(case, roads, scans)
         allowances.append([latency_allowance(scan) for scan in scans])
-        events.append(case.event(first + index, axial, stereo, roads))
+        events.append(event)
 
-    require(case, allowances == [[0, 1, 23, 23], [1, 0, 4]], f"allowances {allowances}")
+    # Draw the third and fourth events after the first two, so that the earlier
+    # roads and clusters stay as they were.
+    plan = [((0, 0, 0), (1, 6, 1)), ((0, 0, 0), (1, 1, 8)), ((17, 0, 0), (6, 1, 1)), ((0, 17, 0), (1, 8, 1))]
+    for above_last in (False, True):
+        event_number = first + len(events)
+        free = [number for number in range(m.PATTERNS) if number not in case.patterns]
+        roads = rng.sample(free, len(plan))
+        strips = [rng.sample(range(16), len(plan)) for _ in range(5)]
+        event, scans = crowded_event(case, event_number, roads, plan, strips, None, windows, sectors, above_last)
+        require(case, all(size > 6 for scan in scans for _, size, *_ in scan), f"a small superstrip {scans}")
+        if above_last:
+            require_clear(case, roads, scans)
+
+        # one space point on each paired layer, whatever the count of axial candidates
+        trace = []
+        case.model(case.streams([event]), trace=trace)
+        require(case, [road["pattern"] for road in roads_of(trace)] == roads, f"roads of event {event_number:02x}")
+        for road, (_, candidates) in zip(roads_of(trace), plan):
+            paired = [road["axial_in_superstrip"][layer] for layer in m.PAIRED_AXIAL_LAYER]
+            require(case, paired == list(candidates), f"road {road['pattern']:03x}: axial candidates {paired}")
+            require(case, road["sizes"] == [1] * 5 and road["total"] == 1,
+                    f"road {road['pattern']:03x}: candidates {road['sizes']}, {road['total']} combinations")
+        allowances.append([latency_allowance(scan) for scan in scans])
+        events.append(event)
+
+    require(case, allowances == [[0, 1, 23, 23], [1, 0, 4], [15, 14, 5, 19], [3, 5, 3, 5]],
+            f"allowances {allowances}")
     return events, allowances
 
 
@@ -481,8 +558,9 @@ def latency_case(name, seed, event_count, full):
                 edge = a + windows[s][0]
                 scanned.append(sum(1 for p in stereo[s]
                                    if m.superstrip(p) == m.superstrip(edge) and p < edge))
-        allowances.append([latency_allowance(stereo_scans(axial, stereo, case.patterns[number][0], windows))
-                           for number in roads])
+        scans = [stereo_scans(axial, stereo, case.patterns[number][0], windows) for number in roads]
+        require_clear(case, roads, scans)
+        allowances.append([latency_allowance(scan) for scan in scans])
         events.append(case.event(0x90 + index, axial, stereo, roads))
     require(case, all(allowance == 0 for event in allowances for allowance in event), "a regular road allowed over 28 cycles")
 
