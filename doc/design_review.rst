@@ -127,7 +127,9 @@ the run or check that covers it. Bench runs are named as in the verification not
        search adds at most 4 reads and is left out where the scan could then
        pass 256 reads. The limit stays missed with 18 or more clusters ahead
        in a searched superstrip and 7 or more where the search is left out,
-       and is listed as open.
+       with more than three axial candidates on a paired layer, and with
+       stereo clusters between the candidates' windows, and is listed as
+       open.
      - bench ``latency_full``, figure ``road_latency_cycles`` (51 cycles with
        40 clusters ahead)
    * - S3

@@ -453,14 +453,23 @@ up to 17 of its clusters lie ahead of the window, and by one more for each
 further cluster. The search is left out, and the latency grows as in a small
 superstrip, when the superstrip starts within the first 5 clusters of its bank
 and 252 or more clusters of the bank lie in or below the stereo superstrip
-that holds the top of the paired axial superstrip plus the high bound. The
-28-cycle limit is therefore missed with 18 or more clusters ahead of the
-window in a searched superstrip, and with 7 or more where the search is left
-out.
+that holds the top of the paired axial superstrip plus the high bound. Each
+axial candidate of a paired layer after the third adds one cycle more. With
+several axial candidates the scan reads on to the top of the last candidate's
+window, and each further stereo cluster between the low end of the first
+candidate's window and the top of the last one's adds one cycle more. The
+growths of one paired layer add up, and the road takes the largest of its
+three layers. A road with no stereo cluster ahead of or between its windows,
+at most three axial candidates on each paired layer and stereo superstrips of
+up to 6 clusters takes 22 cycles, so the 28-cycle limit is missed wherever
+these rules add more than 6 cycles. In the bench run ``latency_full``, one
+paired layer with 6 or 8 axial candidates in a searched superstrip gives 29 or
+31 cycles with no cluster ahead and 31 or 33 with 17 ahead, and 40 to 47
+cycles where 9 to 14 further clusters lie between the windows.
 
 With ``MULTS_PER_COLUMN`` = 1 a combination takes 8 cycles and every latency
-is 4 cycles longer, so the 28-cycle limit is missed with 3 or more clusters
-ahead of the window.
+is 4 cycles longer, so the 28-cycle limit is missed wherever the rules above
+add more than 2 cycles to the 22.
 
 Backpressure
 ............

@@ -234,6 +234,13 @@ limit wherever the window lies, and the bench run ``latency_full`` gives 28.
 The limit is missed with 18 or more clusters ahead of the window in one
 superstrip, and with 7 or more where the read limit leaves the search out.
 
+The scan of a paired layer starts once every axial candidate's window is
+stored, and the candidates arrive one a cycle, so each candidate after the
+third adds a cycle (29 cycles with 6 candidates in ``latency_full``, 31 with
+8). The scan then reads on to the top of the last candidate's window, so each
+stereo cluster between the first window and the last adds one more (40 to 47
+cycles with 9 to 14 of them).
+
 Register ring and self-test
 ---------------------------
 

@@ -50,7 +50,7 @@ Layout figures are route_13's. Function figures are b5c78d1's on RTL, which rout
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | fit rate, saturated event | 4.0 cycles per combination | 4.000 | bench run workload | met |
-| road latency, one combination, no backpressure | 28 cycles | 51 with 40 stereo clusters ahead of the window in a searched superstrip (29 with 18 ahead), 29 with 7 ahead where the search is left out, 32 with 10; 28 up to 17 ahead in a searched superstrip, 26 with 0 to 4 ahead | bench runs latency and latency_full | open |
+| road latency, one combination, no backpressure | 28 cycles | 51 with 40 stereo clusters ahead of the window in a searched superstrip (29 with 18 ahead), 29 with 7 ahead where the search is left out, 32 with 10; with 6 and 8 axial candidates on a paired layer in a searched superstrip 29 and 31 with none ahead, 31 and 33 with 17 ahead, and 40 to 47 with 9 to 14 further stereo clusters between the candidates' windows; 28 up to 17 ahead with at most three candidates, 26 with 0 to 4 ahead | bench runs latency and latency_full | open |
 | bench on RTL, synthesized and final netlists | all pass | 17 of 17 items on RTL, 24 of 24 gate-level runs (12 runs on each netlist, four starts each) | sign-off bench and gatesim | met |
 | coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
@@ -128,10 +128,16 @@ says otherwise:
 - Road latency: 51 cycles for a one-combination road with 40 stereo clusters
   ahead of its window in a searched superstrip, against the requirements' 28.
   The limit is missed with 18 or more clusters ahead in a searched superstrip
-  and with 7 or more where the search is left out (plan, section Latency).
-  The block follows the growth rules of the interface specification, and
+  and with 7 or more where the search is left out (plan, section Latency). It
+  is also missed with more than three axial candidates on a paired layer (29
+  cycles with 6 candidates and none ahead, 31 with 8, 33 with 8 and 17 ahead),
+  because the stereo scan starts only once every candidate's window is stored,
+  one candidate a cycle, and where stereo clusters lie between the first and
+  the last candidate's window (40 to 47 cycles with 9 to 14 of them), because
+  the scan reads on to the top of the last window. The block follows the growth
+  rules of the interface specification (section Throughput and latency), and
   meeting 28 cycles in every case is an architecture change that needs its own
-  review. The goal `bench_max_road_latency_cycles` reads that figure.
+  review. The goal `bench_max_road_latency_cycles` reads the longest road.
 - Global routing of the main line leaves gcells over capacity beside A3's
   west edge (24 in route_10, 90 congestion markers in route_13), which the
   detailed router clears, and it took 110 minutes in route_13.
