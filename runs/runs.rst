@@ -309,3 +309,12 @@ extracted parasitics, are in the record of each run that reached them.
      - 90 congestion markers after the last global route, cleared by the detailed router
      - SIGNOFF FAIL: 6 shorts against macro supply pins at A3 and P1 (routing, LVS), 18 ports without a buffer; DRC passes
      - 1.343 standard cells by sign-off
+   * - `route_14 <route_14.rst>`_
+     - 1d3025a (clean checkout; flow of 5c38f42: port buffers, Metal4 obstructed over the macros), then ``make signoff``
+     - sign-off
+     - -1.83 / -1.83 / +1.70 sign-off, extracted; output budget -0.20; recovery in shift -0.156
+     - -190.3 sign-off
+     - -0.0008 ns at fast on one endpoint in every mode (sign-off); passes at slow and typical
+     - 73 congestion markers after the last global route, cleared by the detailed router
+     - SIGNOFF FAIL on setup, hold at fast, recovery in shift, slew and capacitance; routing, LVS, port buffers and DRC pass; own check of clock skew fails (0.926 ns)
+     - 1.346 standard cells by sign-off

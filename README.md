@@ -8,44 +8,32 @@ linearized fit, and sends the tracks that pass a chi-square cut. It is one flat
 block in IHP SG13G2 with 13 SRAM macros and a 115 MHz core clock at the slow
 corner.
 
-<img src="runs/route_13_layout.png" width="360" alt="routed layout of route_13">
+<img src="runs/route_14_layout.png" width="360" alt="routed layout of route_14">
 
 Release 1.0 of the block is commit f4487be (run route_6), and it is **not
-signed off**. Since 4ae9c0c the RTL starts the three input streams together
-after a core reset, once their next events agree (interface specification,
-section Alignment after a core reset). Run route_13 laid that RTL out from a
-clean checkout and ran `make signoff` with the sign-off settings of 3828b0f.
-It ends in **SIGNOFF FAIL**: six shorts between signal wires and the macros'
-Metal4 supply pins at A3 and at P1's south edge (routing, and one in LVS),
-18 ports without a port buffer, and capacitance pins at typical and fast,
-which the pending list did not name. Setup in func and bist (-2.22 ns), the
-track ports' output budget (-0.08 ns), slew, capacitance at slow and the road
-latency goal are open and listed in `signoff/pending`. Hold passes in every
-mode and corner, as do DRC, the gate-level runs with the new reset_core
-sequences, equivalence, clocks, crossings and IR drop, and all nine own checks
-of `make signoff` pass, among them the clock insertion delay (2.527 ns) and
-the idle power (8.44%) that route_10 had missed. The figures below are
-route_13's unless a row names another run, and the picture is route_13's
-final layout.
-
-The rows added to `signoff/pending` after that run name each failing item
-with its figure; `signoff run --only routing,electrical,slack,lvs` on
-route_13's database with them reads OPEN on all four checks.
-
-Run route_10 (the alignment from before 4ae9c0c) is still the latest build
-whose routing and LVS are clean; its sign-off ended in SIGNOFF OPEN under
-pending rows that covered whole checks. Those rows are now keyed to the
-failing items, which is how the missing port buffers came to light.
+signed off**. Run route_14 laid out the present RTL from a clean checkout of
+1d3025a, with the port buffers and the Metal4 obstructions over the macros
+of 5c38f42, and ran `make signoff`. It ends in **SIGNOFF FAIL**. Routing,
+LVS and the port buffers are now clean, and route_13's rows for them were
+stale. Three items are new: hold at the fast corner misses by 0.8 ps on one
+macro data input, recovery in shift misses by 0.156 ns behind the new port
+buffer of `rst_n`, and the own check of the clock tree reads 0.926 ns of
+skew. Setup in func and bist (-1.83 ns), the track ports' output budget
+(-0.20 ns), slew, capacitance and the road latency goal stay open. All are
+listed in `signoff/pending` with their figures. DRC, the gate-level runs,
+equivalence, crossings, IR drop and the other eight own checks pass. The
+figures below are route_14's unless a row names another run, and the picture
+is route_14's final layout.
 
 The power virus is the workload's three saturated events alone (152.8 to
 313.3 us of the run's 315.9 us), in the sign-off power settings and in
-`check_ir` and `check_power`. It draws 54.2 mW at typical (`check_ir`; 53.68 mW by sign-off), about twice the
-mean of the whole run that earlier builds averaged (route_10: 26.45 mW, with
-half the run spent loading the memories).
+`check_ir` and `check_power`. It draws 54.4 mW at typical (`check_ir`; 53.86
+mW by sign-off), about twice the mean of the whole run (route_10: 26.45 mW,
+with half the run spent loading the memories).
 
 ## Targets
 
-Layout figures are route_13's. Function figures are b5c78d1's on RTL, which route_13's sign-off repeated. Figures in parentheses are other runs', for comparison.
+Layout figures are route_14's. Function figures are those of route_14's sign-off at 1d3025a. Figures in parentheses are other runs', for comparison.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -55,30 +43,30 @@ Layout figures are route_13's. Function figures are b5c78d1's on RTL, which rout
 | coverage, lines and branches | 90% | 100% / 100% | sign-off coverage | met |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | sign-off mutants | met |
 | die area | 3,576,000 um2 | 3,575,203 um2 (2,306.88 x 1,549.80 um) | floorplan | met |
-| placed setup slack, func and bist | -0.43 ns | -0.10 ns (flow report at the end of detailed placement; route_10: -0.07 ns) | detailed placement | met |
-| setup, func and bist, slow corner | 0 ns | -2.22 ns, 253 endpoints, TNS -202.7 ns, worst on clock gate enables from the self-test, then the track outputs, stereo scans and the axial gather count (route_10: -1.77 ns, 277 endpoints; route_6: -1.49 ns, 196 endpoints) | sign-off slack | open |
-| hold, every mode, slow and fast | 0 ns | passes, +0.066 ns at fast | sign-off slack | met |
-| output budget, func and bist | 3.9 ns | -0.08 ns on `track_data[39]` from the output's read pointer (route_10: -0.50 ns on 16 bits) | sign-off slack | open |
-| shift setup and recovery | 0 ns | setup +1.50 ns on `scan_en` to the `tdo` register, recovery +0.50 ns; hold passes | sign-off slack | met |
-| insertion delay, every clock, mode and corner | 3.0 ns | 2.527 ns (`clk`, slow, every mode; the ECO planned 1.858 to 2.305 ns with 13 balance buffers), 1.771 ns (`ring_clk`), 0.981 ns (`tck`); route_10: 3.081 ns, raised by one detoured clock net | `check_clocks` | met |
-| skew, every clock, mode and corner | 0.6 ns | 0.545 ns (`clk`), 0.475 ns (`ring_clk`), 0.142 ns (`tck`) at slow (route_10: 0.584 ns) | `check_clocks` | met |
-| clock-pin slew | 150 ps at typical | 50 ps, worst of 10,069 clock pins | sign-off clocks | met |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | 26 slew pins over at slow (worst `wire29658/A` 5.52 ns against 2.507 ns), 6 at typical, 3 at fast (K0 data inputs); capacitance 2 pins at slow (392.6 fF on `_062171_/Y` against 300 fF), 1 at typical and fast; fanout within 8; 18 ports without a port buffer | sign-off electrical | open |
-| static IR drop per rail at 1.25 times the power virus | 24 mV | 9.39 mV VDD, 8.31 mV VSS at 1.25 times 54.21 mW, the saturated events alone (route_10: 4.59 and 4.28 mV at 1.25 times the whole run's 26.76 mW) | `check_ir` (views stage) | met |
-| static IR drop at workload power, sign-off | 1.6% | 0.618% (7.42 mV) VDD, 0.547% VSS at 53.68 mW over the saturated events | sign-off ir | met |
+| placed setup slack, func and bist | -0.43 ns | -0.10 ns (flow report at the end of detailed placement) | detailed placement | met |
+| setup, func and bist, slow corner | 0 ns | -1.83 ns, 245 endpoints, TNS -190.3 ns, worst in the stereo scan of layer 0, then clock gate enables, the track outputs and the axial gather count (route_13: -2.22 ns, 253 endpoints; route_6: -1.49 ns, 196 endpoints) | sign-off slack | open |
+| hold, every mode, slow and fast | 0 ns | -0.0008 ns at fast on one endpoint (`mem_write_data[58]` to K0 `A_DIN[58]`) in func, shift and bist; passes at slow and typical (route_13: passes, +0.066 ns at fast) | sign-off slack | open |
+| output budget, func and bist | 3.9 ns | -0.20 ns on `track_data[49]` and 2 more bits from the output's read pointer (route_13: -0.08 ns on 1 bit) | sign-off slack | open |
+| shift setup and recovery | 0 ns | setup +1.70 ns on `scan_en` to the `tdo` register; recovery -0.156 ns on 22 reset pins from `rst_n` through its port buffer and the test-mode bypass (route_13: +0.50 ns); hold as in the row above | sign-off slack | open |
+| insertion delay, every clock, mode and corner | 3.0 ns | 2.753 ns (`clk`, slow, every mode; the ECO planned 1.967 to 2.410 ns), 1.682 ns (`ring_clk`), 0.981 ns (`tck`) | `check_clocks` | met |
+| skew, every clock, mode and corner | 0.6 ns | 0.926 ns (`clk` at slow, every mode: fit columns 0 and 2 at 2.75 ns, the ring's drained flag at 1.83 ns), 0.587 ns at typical; 0.425 ns (`ring_clk`), 0.127 ns (`tck`) at slow (route_13: 0.545 ns) | `check_clocks` | open |
+| clock-pin slew | 150 ps at typical | 49 ps, worst of 10,069 clock pins | sign-off clocks | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | 18 slew pins over at slow (worst `_089616_/A1` 3.97 ns against 2.507 ns), 5 at typical, 5 at fast (K0 data inputs); capacitance 2 pins at slow (760.9 fF on `place27335/X` against 600 fF), 1 at typical and fast; fanout within 8; every switching port buffered (route_13: 18 ports without) | sign-off electrical | open |
+| static IR drop per rail at 1.25 times the power virus | 24 mV | 9.40 mV VDD, 8.28 mV VSS at 1.25 times 54.38 mW, the saturated events alone | `check_ir` (views stage) | met |
+| static IR drop at workload power, sign-off | 1.6% | 0.619% (7.43 mV) VDD, 0.545% VSS at 53.86 mW over the saturated events | sign-off ir | met |
 | drop hot spots (plan, section Drop hot spots) | none | 0 of 850 bins; 20 power and 54 clock-crowded bins, with no drop hot spot | `check_ir` (views stage) | met |
 | workload saturates hit buffers and fit array | every bank filled, fit busy every cycle | 768 writes per hit buffer, each fit column busy 18,432 cycles in 3 stretches | `check_saturation` (views stage) | met |
-| static IR drop of the self-test run | reported | 1.50 mV (0.125%) VDD, 1.31 mV VSS at 8.475 mW (route_10: 1.35 mV) | `check_ir_bist` | reported |
-| idle power against sustained-workload power | 15% | 8.44% (3.402 mW idle against 40.290 mW of the power virus, standard cells, typical); route_10: 15.39% against the whole run's mean, with 75 balance buffers ahead of the gates | `check_power` | met |
+| static IR drop of the self-test run | reported | 1.53 mV (0.127%) VDD, 1.34 mV VSS at 8.611 mW | `check_ir_bist` | reported |
+| idle power against sustained-workload power | 15% | 8.54% (3.455 mW idle against 40.467 mW of the power virus, standard cells, typical) | `check_power` | met |
 | memory self-test on the final netlist | passes | passes | sign-off gatesim, run mbist | met |
 | scan shift through all 8 chains | passes | passes, 10,069 flops | `check_scan` | met |
 | no control output unknown after reset | passes | passes | `check_reset` | met |
 | TopMetal2 spacing of wide lines | 5 um | no line wider than 5 um | `check_topmetal2` | met |
 | clock-domain crossings | every one listed | 13 of 13 | sign-off crossings | met |
-| routing, antennas | clean | 6 shorts between signal nets and the macros' Metal4 supply pins at A3 and at P1's south edge, 17 router-rule markers there; antennas pass (route_10: clean) | sign-off routing, antenna | open |
-| DRC, LVS (kit decks) | clean | DRC passes (the kit's extra rules and density not run, as the sign-off notes); LVS finds the same short once, otherwise clean (route_10: clean) | sign-off drc, lvs | open |
-| hand-off views | built and checked | LEF checked, timing models within 0.4 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
-| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 61,271 (61,280 with buffers; route_10: 61,346 and 61,355) | synthesis | over the requirements |
+| routing, antennas | clean | clean (route_13: 6 shorts against the macros' Metal4 supply pins at A3 and P1) | sign-off routing, antenna | met |
+| DRC, LVS (kit decks) | clean | both pass (the kit's extra rules and density not run, as the sign-off notes) | sign-off drc, lvs | met |
+| hand-off views | built and checked | LEF checked, timing models within 0.1 ps of the database at each corner | `make views`, `check_lef`, `check_timing_model` | met |
+| standard cells at synthesis, without buffers | about 33,000 (requirements); about 61,000 (corrected plan) | 61,271 (61,280 with buffers) | synthesis | over the requirements |
 
 ## Closed and open
 
@@ -86,45 +74,40 @@ Closed: the specification and review table with the clock tree review, the
 reference model and test cases, the full RTL at `MULTS_PER_COLUMN` = 2 with
 the realignment after a core reset, the self-checking bench with full
 coverage and mutants, which holds every latency road to 28 cycles plus the
-growth that the interface specification allows for its clusters ahead and
-fails by itself on a fit rate over 4.0, the constraints of the three modes
-with every crossing listed, the fixed outline, the Metal5 row straps, the
-designed clock tree within its insertion and skew limits, idle power, hold in every mode and corner, the
-shift mode, DRC, the memory self-test and every bench run on the final
-netlist, the power-virus IR check per rail at 1.25 times the saturated events
-with its maps and no drop hot spot, the hand-off views with their checks, and
-the integration notes.
+growth that the interface specification allows and fails by itself on a fit
+rate over 4.0, the constraints of the three modes with every crossing listed,
+the fixed outline, the Metal5 row straps, a buffer at every switching port,
+routing and LVS, insertion delay, idle power, shift setup, DRC, the memory
+self-test and every bench run on the final netlist, the power-virus IR check
+per rail at 1.25 times the saturated events with its maps and no drop hot
+spot, the hand-off views with their checks, and the integration notes.
 
-Open, each listed in `signoff/pending` with its figure except where this list
-says otherwise:
+Open, each listed in `signoff/pending` with its figure:
 
-- Routing and LVS of route_13: six shorts between eight signal nets and the
-  macros' Metal4 supply pins inside the outlines of A3 and P1 (south edge),
-  where band U meets the macro rows. The ECO's full route ends at its 20th
-  iteration with 45 markers there, and its antenna round with 73. route_10's
-  ECO route had ended on two such markers after 60 iterations. These rows
-  were added to `signoff/pending` after route_13's sign-off, which they did
-  not cover.
-- Port buffers: 18 switching ports meet logic without a buffer, because the
-  flow inserts none. Earlier pending rows covered the whole electrical check,
-  so the sign-off of route_10 and before did not show it. Added to
-  `signoff/pending` after route_13's sign-off.
-- Setup in func and bist at the slow corner, -2.22 ns over 253 endpoints
-  (route_13), and the track ports' output budget, -0.08 ns on one bit. Four
-  routed builds with different changes (route_6, route_8, route_10 and
-  route_13) have not closed setup, and the best sign-off figure is still
-  route_6's -1.49 ns. It is limited by nets between band U and band L that
-  detour round the macro rows, and by an ECO whose estimate reads 1.3 to 1.9
-  ns better than the extraction after its full route. The cause lies in
-  placement: the candidate store and the track output drift into band U,
-  against the plan, and two trials to hold the output in band L failed on the
-  placer (runs route_10 and output_placement).
-- Slew and capacitance: 26 pins over the slew limit at slow, worst 5.52 ns on
-  a buffer input against 2.507 ns, K0 data inputs at fast, and capacitance
-  pins at every corner (392.6 fF against 300 fF at slow), route_13. The ECO
+- Setup in func and bist at the slow corner, -1.83 ns over 245 endpoints
+  (route_14), and the track ports' output budget, -0.20 ns on three bits.
+  Five routed builds with different changes (route_6, route_8, route_10,
+  route_13 and route_14) have not closed setup, and the best sign-off figure
+  is still route_6's -1.49 ns. It is limited by nets between band U and band
+  L that detour round the macro rows, and by an ECO whose estimate reads 1.3
+  to 1.9 ns better than the extraction after its full route (1.79 ns in
+  route_14). The cause lies in placement: the candidate store and the track
+  output drift into band U, against the plan, and two trials to hold the
+  output in band L failed on the placer (runs route_10 and output_placement).
+- Hold at the fast corner, 0.8 ps short on one macro data input of K0 in
+  every mode. The ECO repairs hold before its full route, and its extraction
+  after the route read -0.034 ns at fast.
+- Recovery in shift at the slow corner, -0.156 ns on 22 reset pins. The port
+  buffer of `rst_n` (`sg13g2_buf_2` on 259 fF) added 0.64 ns ahead of the
+  test-mode reset bypass and a chain of eight small buffers.
+- Clock skew of `clk` at slow, 0.926 ns against 0.6 ns (`check_clocks`). The
+  ECO's balance planned 1.967 to 2.410 ns, and after its full route two fit
+  columns arrive at 2.75 ns (route_13: 0.545 ns).
+- Slew and capacitance: 18 pins over the slew limit at slow, worst 3.97 ns
+  against 2.507 ns, K0 data inputs at typical and fast, and one or two
+  capacitance pins at every corner (760.9 fF against 600 fF at slow). The ECO
   buffers nets chosen on the extraction before its full route, which moves
-  them. The capacitance items at typical and fast were added to
-  `signoff/pending` after route_13's sign-off.
+  them.
 - Road latency: 51 cycles for a one-combination road with 40 stereo clusters
   ahead of its window in a searched superstrip, against the requirements' 28.
   The limit is missed with 18 or more clusters ahead in a searched superstrip
@@ -138,16 +121,16 @@ says otherwise:
   rules of the interface specification (section Throughput and latency), and
   meeting 28 cycles in every case is an architecture change that needs its own
   review. The goal `bench_max_road_latency_cycles` reads the longest road.
-- Global routing of the main line leaves gcells over capacity beside A3's
-  west edge (24 in route_10, 90 congestion markers in route_13), which the
-  detailed router clears, and it took 110 minutes in route_13.
+- Global routing of the main line leaves gcells over capacity in band U where
+  the crossing meets A3 and P1 (73 congestion markers in route_14), which the
+  detailed router clears; the stage took 85 minutes in route_14.
 - The block size against the requirements' figure (61,271 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
-The run records in `runs/` give the causes and the next steps: `route_13`
-for the build of the current RTL, `route_10` for the last build with clean
-routing, `route_11` and `route_12` for the ECO trials and the clock detour,
-`route_6` for release 1.0.
+The run records in `runs/` give the causes and the next steps: `route_14`
+for the build of the current RTL and flow, `route_13` for the shorts that
+route_14 removed, `route_10`, `route_11` and `route_12` for the ECO trials and
+the clock detour, `route_6` for release 1.0.
 
 ## Using it
 
