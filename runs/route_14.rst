@@ -177,7 +177,9 @@ Pending rows
 The rows of the shorts, LVS and port buffers were removed, and rows were
 added for hold at fast, recovery in shift and the clock skew, each with its
 figure and cause. ``signoff run --only routing,electrical,slack,lvs,bench,goals``
-on the same database with the new rows is recorded in the run table.
+on the same database with the new rows read PASS on routing and LVS and OPEN on
+electrical and slack. Goals ended in ERROR there, since the run left out the
+checks that measure the die area.
 
 Next steps
 ----------

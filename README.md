@@ -148,7 +148,8 @@ Icarus Verilog, Python 3, and the IHP SG13G2 kit in
 | `make groute` | clock tree, shift-mode repair and global routing |
 | `make route` | the same, then detailed routing |
 | `make eco` | clock, shift and func repair on the extracted routed design, detailed route again |
-| `make views` | final database (from the ECO stage), GDS, netlist, SPEF and Liberty per corner, LEF abstract and SDC per mode in `build/lemnos_tf/views/`, then `check_lef` and `check_timing_model` |
+| `make eco_fix` | clock balance, shift repair and func repair once more on the extraction of the ECO's route, routing only the changed nets |
+| `make views` | final database (from the fix stage), GDS, netlist, SPEF and Liberty per corner, LEF abstract and SDC per mode in `build/lemnos_tf/views/`, then `check_lef` and `check_timing_model` |
 | `make signoff` | everything above, then `signoff run` in every mode and corner and the own checks |
 | `make check_scan` and the other `check_*` targets | one own check each (see below) |
 | `make ir_maps` | `check_ir`, with the static drop maps of both rails written to `build/lemnos_tf/views/` |
