@@ -318,3 +318,12 @@ extracted parasitics, are in the record of each run that reached them.
      - 73 congestion markers after the last global route, cleared by the detailed router
      - SIGNOFF FAIL on setup, hold at fast, recovery in shift, slew and capacitance; routing, LVS, port buffers and DRC pass; own check of clock skew fails (0.926 ns)
      - 1.346 standard cells by sign-off
+   * - `route_15 <route_15.rst>`_
+     - route_14's build; ``make eco`` again, then the fix stage, ``make final`` and ``make signoff`` of 1482a5f (reverted after the run)
+     - sign-off
+     - -2.01 / -2.01 / +1.90 sign-off, extracted; output budget -0.045; recovery in shift +0.99
+     - -137.4 sign-off
+     - passes in every mode at slow and fast (sign-off, +0.082 ns at fast)
+     - as route_14
+     - SIGNOFF FAIL: the clock trunk net clock_root_net open after the fix stage's incremental route (routing, LVS, parasitics); DRC passes
+     - not judged

@@ -103,6 +103,12 @@ Open, each listed in `signoff/pending` with its figure:
 - Clock skew of `clk` at slow, 0.926 ns against 0.6 ns (`check_clocks`). The
   ECO's balance planned 1.967 to 2.410 ns, and after its full route two fit
   columns arrive at 2.75 ns (route_13: 0.545 ns).
+- Run route_15 tried a fix stage after the ECO that repairs on the extraction
+  of its route and routes only the changed nets. It met hold and recovery,
+  brought the output budget to -0.045 ns and the register arrivals to 1.92 to
+  2.50 ns (a probe on the stage's extraction), with setup at -2.01 ns, but
+  its route left the clock trunk net `clock_root_net` open, so the stage was
+  taken out of the flow again (scripts at 1482a5f).
 - Slew and capacitance: 18 pins over the slew limit at slow, worst 3.97 ns
   against 2.507 ns, K0 data inputs at typical and fast, and one or two
   capacitance pins at every corner (760.9 fF against 600 fF at slow). The ECO
@@ -128,7 +134,7 @@ Open, each listed in `signoff/pending` with its figure:
   line against about 33,000; the plan corrects it to about 61,000).
 
 The run records in `runs/` give the causes and the next steps: `route_14`
-for the build of the current RTL and flow, `route_13` for the shorts that
+for the build of the current RTL and flow, `route_15` for the fix stage, `route_13` for the shorts that
 route_14 removed, `route_10`, `route_11` and `route_12` for the ECO trials and
 the clock detour, `route_6` for release 1.0.
 
@@ -148,8 +154,7 @@ Icarus Verilog, Python 3, and the IHP SG13G2 kit in
 | `make groute` | clock tree, shift-mode repair and global routing |
 | `make route` | the same, then detailed routing |
 | `make eco` | clock, shift and func repair on the extracted routed design, detailed route again |
-| `make eco_fix` | clock balance, shift repair and func repair once more on the extraction of the ECO's route, routing only the changed nets |
-| `make views` | final database (from the fix stage), GDS, netlist, SPEF and Liberty per corner, LEF abstract and SDC per mode in `build/lemnos_tf/views/`, then `check_lef` and `check_timing_model` |
+| `make views` | final database (from the ECO stage), GDS, netlist, SPEF and Liberty per corner, LEF abstract and SDC per mode in `build/lemnos_tf/views/`, then `check_lef` and `check_timing_model` |
 | `make signoff` | everything above, then `signoff run` in every mode and corner and the own checks |
 | `make check_scan` and the other `check_*` targets | one own check each (see below) |
 | `make ir_maps` | `check_ir`, with the static drop maps of both rails written to `build/lemnos_tf/views/` |
