@@ -82,7 +82,7 @@ self-test and every bench run on the final netlist, the power-virus IR check
 per rail at 1.25 times the saturated events with its maps and no drop hot
 spot, the hand-off views with their checks, and the integration notes.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each failing target listed in `signoff/pending` with its figure:
 
 - Setup in func and bist at the slow corner, -1.83 ns over 245 endpoints
   (route_14), and the track ports' output budget, -0.20 ns on three bits.
@@ -103,12 +103,6 @@ Open, each listed in `signoff/pending` with its figure:
 - Clock skew of `clk` at slow, 0.926 ns against 0.6 ns (`check_clocks`). The
   ECO's balance planned 1.967 to 2.410 ns, and after its full route two fit
   columns arrive at 2.75 ns (route_13: 0.545 ns).
-- Run route_15 tried a fix stage after the ECO that repairs on the extraction
-  of its route and routes only the changed nets. It met hold and recovery,
-  brought the output budget to -0.045 ns and the register arrivals to 1.92 to
-  2.50 ns (a probe on the stage's extraction), with setup at -2.01 ns, but
-  its route left the clock trunk net `clock_root_net` open, so the stage was
-  taken out of the flow again (scripts at 1482a5f).
 - Slew and capacitance: 18 pins over the slew limit at slow, worst 3.97 ns
   against 2.507 ns, K0 data inputs at typical and fast, and one or two
   capacitance pins at every corner (760.9 fF against 600 fF at slow). The ECO
@@ -133,10 +127,17 @@ Open, each listed in `signoff/pending` with its figure:
 - The block size against the requirements' figure (61,271 cells on the main
   line against about 33,000; the plan corrects it to about 61,000).
 
+Run route_15 tried a fix stage after the ECO that repairs on the extraction
+of its route and routes only the changed nets. It met hold and recovery,
+brought the output budget to -0.045 ns and the register arrivals to 1.92 to
+2.50 ns (a probe on the stage's extraction), with setup at -2.01 ns, but its
+route left the clock trunk net `clock_root_net` open, so the stage was taken
+out of the flow again (scripts at 1482a5f).
+
 The run records in `runs/` give the causes and the next steps: `route_14`
-for the build of the current RTL and flow, `route_15` for the fix stage, `route_13` for the shorts that
-route_14 removed, `route_10`, `route_11` and `route_12` for the ECO trials and
-the clock detour, `route_6` for release 1.0.
+for the build of the current RTL and flow, `route_15` for the fix stage,
+`route_13` for the shorts that route_14 removed, `route_10`, `route_11` and
+`route_12` for the ECO trials and the clock detour, `route_6` for release 1.0.
 
 ## Using it
 
