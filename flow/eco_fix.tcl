@@ -70,8 +70,128 @@ if {$mode ne "func"} {
 route_and_fill changed eco_fix
 # The macro input buffers that a repair adds share their names with their nets.
 rename_nets_apart
-save_stage eco_fix
 read_routed_parasitics eco_fix_after
 report_figures "fix after"
+
+# MEND ON THE EXTRACTION
+# The repairs above judge each net that they change by its placement estimate, and
+# the route of such a net can come out longer than that. Every pin still over a slew or
+# capacitance limit of the kit on the extraction of the routed design, in any corner of
+# the session, is mended: the net's driver steps up in its drive family, or, where it
+# cannot, a buffer halfway between the driver and the pins over the limit takes those
+# pins over. The changed nets are routed again and extracted, up to eco_mend_rounds
+# times. Pins left over are listed; sign-off judges them.
+set eco_mend_rounds 3
+set eco_mend_buffer sg13g2_buf_8
+
+# Pins over a limit in any corner. The slow view of this session holds the clock gate
+# enables to gate_enable_slew; those pins count only over the kit's own limit.
+proc electrical_misses {} {
+  global corners gate_enable_slew kit_gate_enable_slew
+  set misses [dict create]
+  foreach corner $corners {
+    foreach check {-max_slew -max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types $check -violators -scenes $corner
+      foreach line [split [sta::redirect_string_end] \n] {
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> name limit value]} continue
+        if {$check eq "-max_slew" && abs($limit - $gate_enable_slew) < 1e-4 && $value <= $kit_gate_enable_slew} continue
+        dict set misses $name "$corner [string range $check 5 end] $value over $limit"
+      }
+    }
+  }
+  return $misses
+}
+
+# The kit's slew limit on the clock gate's enable, from the kit's slow view.
+proc read_kit_gate_enable_slew {} {
+  global clock_gate_cell kit_gate_enable_slew kit_dir corner_cells
+  set file [open $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_cells(slow).lib]
+  set text [read $file]
+  close $file
+  set pin [string first "pin (GATE)" $text [string first "cell ($clock_gate_cell)" $text]]
+  if {$pin < 0 || ![regexp {max_transition\s*:\s*([0-9.]+)} [string range $text $pin [expr {$pin + 4000}]] -> limit]} {
+    fail "the kit's slow view has no max_transition on $clock_gate_cell/GATE"
+  }
+  set kit_gate_enable_slew $limit
+}
+
+proc mend_electrical {misses} {
+  global eco_mend_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach name [dict keys $misses] {
+    set pin [sta::find_pin $name]
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} continue
+    dict lappend by_net [get_full_name $net] $pin
+  }
+  set sized 0
+  set buffered 0
+  set left {}
+  foreach net_name [dict keys $by_net] {
+    set pins [dict get $by_net $net_name]
+    set driver [sizable_driver [lindex $pins 0]]
+    if {$driver ne "" && [step_up_drive $driver]} {
+      incr sized
+      continue
+    }
+    set net [get_nets $net_name]
+    set db_net [sta::sta_to_db_net $net]
+    set source ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set source $pin } else { lappend loads $pin }
+    }
+    set over {}
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} { lappend over $pin }
+    }
+    if {![llength $over]} { set over $loads }
+    # A port, a clock net or a net held by dont_touch keeps its own repair.
+    if {$source eq "" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      lappend left $net_name
+      continue
+    }
+    set points [list [pin_location $source $dbu]]
+    set x 0.0
+    set y 0.0
+    foreach pin $over {
+      lassign [pin_location $pin $dbu] px py
+      set x [expr {$x + $px / [llength $over]}]
+      set y [expr {$y + $py / [llength $over]}]
+    }
+    lassign [lindex $points 0] sx sy
+    set location [list [expr {($sx + $x) / 2.0}] [expr {($sy + $y) / 2.0}]]
+    insert_buffer -buffer_cell $eco_mend_buffer -load_pins $over -location $location \
+      -buffer_name mend -net_name mend
+    incr buffered
+  }
+  puts "Mended on the extraction: $sized drivers sized up, $buffered nets buffered halfway, left as they are: [llength $left] ([join $left {, }])"
+  return [expr {$sized + $buffered}]
+}
+
+proc pin_location {pin dbu} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+read_kit_gate_enable_slew
+for {set round 1} {1} {incr round} {
+  set misses [electrical_misses]
+  puts "Pins over a slew or capacitance limit on the extraction: [dict size $misses]"
+  dict for {name what} $misses { puts "  $name: $what" }
+  if {![dict size $misses] || $round > $eco_mend_rounds} break
+  start_edits
+  set mended [mend_electrical $misses]
+  finish_edits
+  if {!$mended} break
+  route_and_fill changed eco_fix_mend$round
+  rename_nets_apart
+  read_routed_parasitics eco_fix_mend$round
+  report_figures "fix mend $round"
+}
+
+save_stage eco_fix
 report_design_area
 check_joined_loads
