@@ -9,7 +9,8 @@ source flow/eco_common.tcl
 # shift, and left slew and capacitance pins that its repairs had judged met. The clock
 # session balances clk again and buffers macro inputs, the shift session repairs
 # recovery and hold in shift, and the func session repairs slew, capacitance and hold
-# as the ECO does, routes the changed nets and saves eco_fix.
+# as the ECO does, routes the changed nets, mends on their extraction what is still over
+# a limit, and saves eco_fix.
 set mode $::env(MODE)
 set constraint_mode [open_repair_session eco_fix eco]
 read_repair_timing eco_fix $constraint_mode
@@ -78,9 +79,11 @@ report_figures "fix after"
 # the route of such a net can come out longer than that. Every pin still over a slew or
 # capacitance limit of the kit on the extraction of the routed design, in any corner of
 # the session, is mended: the net's driver steps up in its drive family, or, where it
-# cannot, a buffer halfway between the driver and the pins over the limit takes those
-# pins over. The changed nets are routed again and extracted, up to eco_mend_rounds
-# times. Pins left over are listed; sign-off judges them.
+# cannot, a buffer at the midpoint between the driver and the pins over the limit takes
+# those pins over. The legalizer takes a buffer whose midpoint lies on a macro to the
+# nearest free site, which can be next to the driver or the loads. The changed nets are
+# routed again and extracted, up to eco_mend_rounds times. Pins left over are listed;
+# sign-off judges them.
 set eco_mend_rounds 3
 set eco_mend_buffer sg13g2_buf_8
 
