@@ -345,3 +345,12 @@ extracted parasitics, are in the record of each run that reached them.
      - as route_14
      - SIGNOFF FAIL on setup and the output budget, slew (7 pins) and capacitance (1 pin) at slow open; routing, LVS, parasitics, DRC and every own check pass
      - 1.353 standard cells by sign-off
+   * - `route_18 <route_18.rst>`_
+     - clean checkout of 33c5d40, ``make signoff`` at the defaults through the ECO; the fix stage (with its mend) and every later stage of 9fe2e2c
+     - sign-off
+     - -2.36 / -2.36 / +1.84 sign-off, extracted; output budget +0.053; recovery in shift +0.49
+     - -171.5 sign-off
+     - passes in every mode at slow and fast (sign-off, +0.078 ns at fast)
+     - as route_14
+     - setup open (pending), slew, capacitance and fanout pass in every mode and corner; routing, LVS, parasitics, DRC and every own check pass
+     - 1.352 standard cells by sign-off
